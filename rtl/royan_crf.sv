@@ -52,7 +52,116 @@ module royan_crf
   logic [1:0]              term_ok;       // a terminating beat for bank b may go next cycle
 
   // FRONT: INPUT, CONFIGURATION, DISPATCH, LANES
-  // (front units are instantiated here)
+  logic             config_write;
+  logic [4:0]       config_width;
+  logic [7:0]       config_tag;
+  logic [15:0][6:0] config_scales;
+  logic             segment_start;
+  logic [4:0]       active_width;
+  logic [7:0]       active_tag;
+  logic [15:0][6:0] active_scales;
+
+  logic             load;
+  logic             load_ok;
+  logic             load_framing;
+  logic             load_bank;
+  logic             next_last;
+  logic [159:0]     block_data;
+  logic [LANES-1:0] lane_ready;
+  logic [LANES-1:0] lane_load;
+
+  logic [5:0]       block_slot;
+  logic [1:0]       block_kind;
+  logic [4:0]       block_area;
+  logic             block_first;
+  logic             block_last;
+  logic             block_bank;
+  logic             block_framing;
+
+  crf_input u_input (
+    .clk           (clk),
+    .rst           (front_rst),
+    .port_rst      (port_rst),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .config_write  (config_write),
+    .config_width  (config_width),
+    .config_tag    (config_tag),
+    .config_scales (config_scales),
+    .segment_start (segment_start),
+    .load_ok       (load_ok),
+    .next_last     (next_last),
+    .load          (load),
+    .load_framing  (load_framing),
+    .load_bank     (load_bank),
+    .block_data    (block_data),
+    .term_ok       (term_ok),
+    .seg_term      (seg_term),
+    .seg_term_bank (seg_term_bank)
+  );
+
+  crf_config u_config (
+    .clk           (clk),
+    .rst           (front_rst),
+    .write         (config_write),
+    .write_width   (config_width),
+    .write_tag     (config_tag),
+    .write_scales  (config_scales),
+    .segment_start (segment_start),
+    .active_width  (active_width),
+    .active_tag    (active_tag),
+    .active_scales (active_scales)
+  );
+
+  crf_dispatch u_dispatch (
+    .clk           (clk),
+    .rst           (front_rst),
+    .load          (load),
+    .load_framing  (load_framing),
+    .load_bank     (load_bank),
+    .load_ok       (load_ok),
+    .next_last     (next_last),
+    .active_width  (active_width),
+    .credit_return (credit_return),
+    .lane_ready    (lane_ready),
+    .lane_done     (lane_done),
+    .lane_load     (lane_load),
+    .block_slot    (block_slot),
+    .block_kind    (block_kind),
+    .block_area    (block_area),
+    .block_first   (block_first),
+    .block_last    (block_last),
+    .block_bank    (block_bank),
+    .block_framing (block_framing)
+  );
+
+  for (genvar i = 0; i < LANES; i++) begin : lane
+    crf_lane u_lane (
+      .clk           (clk),
+      .rst           (front_rst),
+      .test_en       (scan_en),
+      .load          (lane_load[i]),
+      .block_data    (block_data),
+      .block_slot    (block_slot),
+      .block_kind    (block_kind),
+      .block_area    (block_area),
+      .block_first   (block_first),
+      .block_last    (block_last),
+      .block_bank    (block_bank),
+      .block_framing (block_framing),
+      .ready         (lane_ready[i]),
+      .active_width  (active_width),
+      .active_tag    (active_tag),
+      .active_scales (active_scales),
+      .done          (lane_done[i]),
+      .staging_slot  (lane_slot[i]),
+      .word0         (lane_word0[i]),
+      .word1         (lane_word1[i])
+    );
+  end
 
   // STAGING
   logic       stage_valid;

@@ -1,0 +1,131 @@
+Verification
+============
+
+The reference model in ``model/`` decodes an input beat stream into the output
+beat stream, bit for bit as the specification states. The testbench drives
+the RTL with the model's vectors and compares every output beat. The
+testbench was written from the specification and the interface document,
+without the RTL.
+
+Reference model
+---------------
+
+``model/crf_model.py`` is the decoder, ``model/crf_encoder.py`` makes
+fixed-rate payloads from synthetic images, and ``model/gen_cases.py`` writes
+the vector sets in ``tests/cases/``. The vector files are generated and are
+committed with their generator. ``gen_cases.py --check`` regenerates them and
+fails on any difference, so CI catches stale vectors.
+
+The model tests (``make model-test``) cover:
+
+- the transform against a floating-point DCT-II within the rounding bound,
+  and hand-worked DC, single-coefficient and clipping blocks (DR9)
+- every coefficient position landing at its raster position, and all 32
+  coefficients significant (DR2)
+- every code of the significance and level tables, the escape code, the
+  overrun flag at 160 and 161 bits, and zeros past bit 159
+- early, late and missing ``tlast``, a configuration beat after a segment's
+  first data beat, two configurations before one segment, and configuration
+  beats inside a discard
+- CfL on a hand-worked area, and an encode and decode round trip above 45 dB
+
+Vector sets
+-----------
+
+Each set has four files: input beats (``.in.hex``), expected output beats
+(``.out.hex``), counts (``.meta.hex``) and, per segment, the index of its
+terminating input beat and of its first output beat (``.seg.hex``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - content
+   * - ``workload``
+     - 6 segments of W = 256 from a natural-looking image
+   * - ``widths``
+     - W = 256, 8, 64, 8, 8, 24, 96, 168, 8, 256, each with its own
+       configuration
+   * - ``config``
+     - 8 segments of W = 64, new configurations between segments, after the
+       first data beat and in the middle of segments
+   * - ``backpressure``
+     - A (W = 256), B (W = 8), C (W = 168), then narrow segments
+   * - ``gaps``
+     - 4 segments of W = 64
+   * - ``framing``
+     - early ``tlast`` (W = 256 on beat 10, and on a first beat), late and
+       missing ``tlast``, ``tlast`` on a configuration beat, good segments
+       after each
+   * - ``overrun``
+     - blocks whose codes run past bit 160, then a good segment
+   * - ``coeffs``
+     - single coefficients at every position, all 32 significant, every
+       level code class, dequantizer and row-pass saturation, scales 0 and 127,
+       CfL extremes
+   * - ``reset_a``, ``reset_b``, ``reset_c``
+     - traffic cut by reset, then traffic with and without a configuration
+   * - ``random``
+     - 12 segments of random widths and configurations
+
+Testbench runs
+--------------
+
+Every run checks the output beats in order against the model, AXI4-Stream
+stability on both ports, idle ports in every cycle of reset, no unknown
+control output after reset, and the latency of every segment whose output was
+ready from its terminating beat to its first output beat. A watchdog ends a
+run that stops moving.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - covers
+   * - ``workload``
+     - back-to-back input, output always ready; prints
+       ``FIGURE cycles_per_area`` and ``FIGURE latency_cycles``
+     - throughput, DR3
+   * - ``widths``
+     - back-to-back, output ready
+     - DR4, DR8
+   * - ``config``
+     - random output back-pressure
+     - DR5, second-round case 3
+   * - ``backpressure``
+     - output stalled with 20 beats of A left until C's terminating beat has
+       waited 200 cycles, then a second long stall
+     - staging full, input stall, second-round case 1
+   * - ``gaps``
+     - input gaps that make block loads 8 and 16 cycles apart
+     - DR1
+   * - ``framing``
+     - back-to-back
+     - DR6, second-round cases 2 and 5
+   * - ``overrun``
+     - back-to-back
+     - DR6
+   * - ``coeffs``
+     - back-to-back
+     - DR2, rounding and clipping
+   * - ``reset``
+     - reset in mid-traffic with the output stalled, a beat presented in the
+       first cycle after reset, a second reset while the output drains, then
+       traffic on the reset configuration
+     - DR7, reset of the one domain
+   * - ``random``
+     - random input gaps and output ready
+     - mixed traffic
+
+``make bench-lanes5`` repeats ``workload`` and ``widths`` with
+``LANES`` = 5 (DR3).
+
+RTL assertions
+--------------
+
+Immediate assertions in the RTL check what the ports cannot show: no
+staging RAM is read and written in one cycle, no segment-buffer RAM gets two
+accesses in one cycle, no drain starts before all blocks of its segment are
+written, no two lanes write staging in one cycle, lane loads are at least 8
+cycles apart, and no lane is loaded while busy.

@@ -1,0 +1,188 @@
+// Chroma-from-luma predictor and luma level shift.
+module crf_cfl
+  import crf_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_en,
+  input  logic         in_valid,
+  input  logic [319:0] in_residual,
+  input  logic [63:0]  in_info,
+  output logic         out_valid,
+  output logic [319:0] out_samples,
+  output logic [63:0]  out_info
+);
+
+  function automatic logic [9:0] clip_sample(input logic signed [13:0] value);
+    if (value > 14'sd1023) begin
+      return 10'd1023;
+    end else if (value < 14'sd0) begin
+      return 10'd0;
+    end else begin
+      return value[9:0];
+    end
+  endfunction
+
+  // BLOCK FIELDS
+  logic [1:0]        kind;
+  logic signed [3:0] cb_scale;
+  logic signed [3:0] cb_offset;
+  logic signed [3:0] cr_scale;
+  logic signed [3:0] cr_offset;
+
+  assign kind = in_info[INFO_KIND +: 2];
+  assign cb_scale = in_info[INFO_CB_SCALE +: 4];
+  assign cb_offset = in_info[INFO_CB_OFFSET +: 4];
+  assign cr_scale = in_info[INFO_CR_SCALE +: 4];
+  assign cr_offset = in_info[INFO_CR_OFFSET +: 4];
+
+  // AREA STATE PIPELINE
+  // The mean and the differences are formed in the two cycles after the luma
+  // bottom block, which staging places at least three cycles before the CbCr block.
+  logic       mean_load;
+  logic       diff_load;
+  logic [1:0] next_kind;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mean_load <= 1'b0;
+      diff_load <= 1'b0;
+      next_kind <= KIND_LUMA_TOP;
+      out_valid <= 1'b0;
+    end else begin
+      mean_load <= in_valid && kind == KIND_LUMA_BOTTOM;
+      diff_load <= mean_load;
+      if (in_valid) begin
+        next_kind <= kind == KIND_CHROMA ? KIND_LUMA_TOP : kind + 2'd1;
+      end
+      out_valid <= in_valid;
+    end
+  end
+
+  // CLOCK GATES
+  // The block registers load only with a block, because the column pass
+  // output can change in the two cycles after it. The area state has its
+  // own gate for the mean and difference cycles.
+  logic block_clk;
+  logic area_clk;
+
+  crf_clock_gate u_clock_gate_block (
+    .clk       (clk),
+    .enable    (in_valid | rst),
+    .test_en   (test_en),
+    .gated_clk (block_clk)
+  );
+
+  crf_clock_gate u_clock_gate_area (
+    .clk       (clk),
+    .enable    (mean_load | diff_load | rst),
+    .test_en   (test_en),
+    .gated_clk (area_clk)
+  );
+
+  // LUMA SAMPLES
+  logic [9:0] luma [32];
+
+  for (genvar i = 0; i < 32; i++) begin : g_luma
+    assign luma[i] = {~in_residual[10*i+9], in_residual[10*i +: 9]};
+  end
+
+  // 2X2 AVERAGES
+  logic [9:0] average_next [8];
+  logic [9:0] average [16];
+  logic [9:0] mean;
+  logic signed [10:0] diff [16];
+
+  for (genvar cy = 0; cy < 2; cy++) begin : g_average_row
+    for (genvar cx = 0; cx < 4; cx++) begin : g_average_col
+      logic [11:0] sum;
+
+      assign sum = 12'(luma[8*(2*cy)+2*cx])
+                 + 12'(luma[8*(2*cy)+2*cx+1])
+                 + 12'(luma[8*(2*cy+1)+2*cx])
+                 + 12'(luma[8*(2*cy+1)+2*cx+1])
+                 + 12'd2;
+      assign average_next[4*cy+cx] = 10'(sum >> 2);
+    end
+  end
+
+  always_ff @(posedge block_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (kind == KIND_LUMA_TOP) begin
+        average[i] <= average_next[i];
+      end
+      if (kind == KIND_LUMA_BOTTOM) begin
+        average[8+i] <= average_next[i];
+      end
+    end
+  end
+
+  // MEAN AND DIFFERENCES
+  logic [13:0] total;
+
+  always_comb begin
+    total = 14'd8;
+    for (int i = 0; i < 16; i++) begin
+      total = total + 14'(average[i]);
+    end
+  end
+
+  always_ff @(posedge area_clk) begin
+    if (mean_load) begin
+      mean <= total[13:4];
+    end
+    if (diff_load) begin
+      for (int i = 0; i < 16; i++) begin
+        diff[i] <= $signed({1'b0, average[i]}) - $signed({1'b0, mean});
+      end
+    end
+  end
+
+  // CHROMA SAMPLES
+  logic [9:0] chroma [32];
+
+  for (genvar y = 0; y < 4; y++) begin : g_chroma_row
+    for (genvar x = 0; x < 8; x++) begin : g_chroma_col
+      logic signed [3:0]  scale;
+      logic signed [3:0]  offset;
+      logic signed [14:0] product;
+      logic signed [11:0] shift;
+      logic signed [13:0] value;
+
+      if (x % 2 == 0) begin : g_cb
+        assign scale = cb_scale;
+        assign offset = cb_offset;
+      end else begin : g_cr
+        assign scale = cr_scale;
+        assign offset = cr_offset;
+      end
+
+      assign product = scale * diff[4*y+x/2];
+      assign shift = 12'((product + 15'sd4) >>> 3);
+      assign value = 14'sd512
+                   + 14'(offset) * 14'sd4
+                   + 14'($signed(in_residual[10*(8*y+x) +: 10]))
+                   + 14'(shift);
+      assign chroma[8*y+x] = clip_sample(value);
+    end
+  end
+
+  // OUTPUT REGISTERS
+  always_ff @(posedge block_clk) begin
+    for (int i = 0; i < 32; i++) begin
+      out_samples[10*i +: 10] <= kind == KIND_CHROMA ? chroma[i] : luma[i];
+    end
+    out_info <= in_info;
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst && in_valid) begin
+      assert (kind == next_kind)
+        else $error("predictor: block kind %0d out of order", kind);
+      assert (!(kind == KIND_CHROMA && (mean_load || diff_load)))
+        else $error("predictor: CbCr block before its mean is ready");
+    end
+  end
+
+endmodule

@@ -1,0 +1,237 @@
+// Row pass of the inverse transform, eight points on each of the four rows.
+module crf_idct_row
+  import crf_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_en,
+  input  logic         in_valid,
+  input  logic [511:0] in_coef,
+  input  logic [63:0]  in_info,
+  output logic         out_valid,
+  output logic [511:0] out_coef,
+  output logic [63:0]  out_info
+);
+
+  function automatic logic [15:0] clip16(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'h7fff;
+    end else if (value < -18'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  // VALID PIPELINE
+  logic half_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      half_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      half_valid <= in_valid;
+      out_valid <= half_valid;
+    end
+  end
+
+  // CLOCK GATE
+  logic gated_clk;
+
+  crf_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (in_valid | half_valid | rst),
+    .test_en   (test_en),
+    .gated_clk (gated_clk)
+  );
+
+  // ARITHMETIC
+  // Sums are formed as carry-save trees with one carry-propagate adder at the
+  // end. A product by a basis constant is a set of shifted copies of the
+  // coefficient with its sign bit inverted, so every copy is a positive field
+  // and a constant offset completes the product.
+  localparam int WIDTH = 24;
+
+  // Basis value T8[k][n]. Row k of the basis is even about its center for
+  // even k and odd for odd k, so the table holds samples 0 to 3.
+  function automatic int basis(input int k, input int n);
+    int value;
+
+    case (4 * k + (n < 4 ? n : 7 - n))
+      0: value = 64;
+      1: value = 64;
+      2: value = 64;
+      3: value = 64;
+      4: value = 89;
+      5: value = 75;
+      6: value = 50;
+      7: value = 18;
+      8: value = 83;
+      9: value = 36;
+      10: value = -36;
+      11: value = -83;
+      12: value = 75;
+      13: value = -18;
+      14: value = -89;
+      15: value = -50;
+      16: value = 64;
+      17: value = -64;
+      18: value = -64;
+      19: value = 64;
+      20: value = 50;
+      21: value = -89;
+      22: value = 18;
+      23: value = 75;
+      24: value = 36;
+      25: value = -83;
+      26: value = 83;
+      27: value = -36;
+      28: value = 18;
+      29: value = -50;
+      30: value = 75;
+      default: value = -89;
+    endcase
+    return n < 4 || k % 2 == 0 ? value : -value;
+  endfunction
+
+  function automatic logic [3:0][WIDTH-1:0] product_terms(input logic [15:0] value, input int coef);
+    int         magnitude;
+    int         slot;
+    logic [15:0] field;
+
+    magnitude = coef < 0 ? -coef : coef;
+    field = coef < 0 ? value ^ 16'h7fff : value ^ 16'h8000;
+    product_terms = '0;
+    slot = 0;
+    for (int b = 0; b < 7; b++) begin
+      if (magnitude[b]) begin
+        product_terms[slot] = WIDTH'(field) << b;
+        slot++;
+      end
+    end
+  endfunction
+
+  function automatic int product_offset(input int coef);
+    int magnitude;
+    int offset;
+
+    magnitude = coef < 0 ? -coef : coef;
+    offset = 0;
+    for (int b = 0; b < 7; b++) begin
+      if (magnitude[b]) begin
+        offset = offset - (coef < 0 ? 32767 << b : 32768 << b);
+      end
+    end
+    return offset;
+  endfunction
+
+  function automatic logic [1:0][WIDTH-1:0] compress(input logic [16:0][WIDTH-1:0] terms);
+    logic [WIDTH-1:0] level [17];
+    int               count;
+
+    for (int i = 0; i < 17; i++) begin
+      level[i] = terms[i];
+    end
+    count = 17;
+    while (count > 2) begin
+      int next;
+
+      next = 0;
+      for (int i = 0; i + 2 < count; i += 3) begin
+        logic [WIDTH-1:0] a;
+        logic [WIDTH-1:0] b;
+        logic [WIDTH-1:0] c;
+
+        a = level[i];
+        b = level[i+1];
+        c = level[i+2];
+        level[next] = a ^ b ^ c;
+        level[next+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        next = next + 2;
+      end
+      for (int i = count - count % 3; i < count; i++) begin
+        level[next] = level[i];
+        next = next + 1;
+      end
+      count = next;
+    end
+    return {level[1], level[0]};
+  endfunction
+
+  // Both stages load at every gated edge. A stage input holds between blocks,
+  // so the load in the other stage's cycle writes the value already held.
+  logic [63:0] half_info;
+
+  always_ff @(posedge gated_clk) begin
+    half_info <= in_info;
+    out_info <= half_info;
+  end
+
+  for (genvar y = 0; y < 4; y++) begin : g_row
+    logic [15:0] c [8];
+
+    for (genvar k = 0; k < 8; k++) begin : g_in
+      assign c[k] = in_coef[16*(8*y+k) +: 16];
+    end
+
+    // The even part E[n] takes the even coefficients and the odd part O[n]
+    // the odd ones. Sample n is E + O and sample 7 - n is E - O.
+    for (genvar n = 0; n < 4; n++) begin : g_part
+      localparam int EVEN_OFFSET = product_offset(basis(0, n)) + product_offset(basis(2, n))
+                                 + product_offset(basis(4, n)) + product_offset(basis(6, n)) + 64;
+      localparam int ODD_OFFSET = product_offset(basis(1, n)) + product_offset(basis(3, n))
+                                + product_offset(basis(5, n)) + product_offset(basis(7, n));
+
+      logic [16:0][WIDTH-1:0]  even_terms;
+      logic [16:0][WIDTH-1:0]  odd_terms;
+      logic [3:0][WIDTH-1:0]   dc_terms [2];
+      logic [1:0][WIDTH-1:0]   even_pair;
+      logic [1:0][WIDTH-1:0]   odd_pair;
+      logic signed [WIDTH-1:0] even;        // rounding constant included
+      logic signed [WIDTH-1:0] odd;
+      logic signed [WIDTH:0]   front;
+      logic signed [WIDTH:0]   back;
+
+      // FIRST STAGE: EVEN AND ODD PARTS
+      // The basis values of c0 and c4 are powers of two, one copy each.
+      assign dc_terms[0] = product_terms(c[0], basis(0, n));
+      assign dc_terms[1] = product_terms(c[4], basis(4, n));
+      assign even_terms[0] = dc_terms[0][0];
+      assign even_terms[1] = dc_terms[1][0];
+      assign even_terms[5:2] = product_terms(c[2], basis(2, n));
+      assign even_terms[9:6] = product_terms(c[6], basis(6, n));
+      assign even_terms[10] = WIDTH'(EVEN_OFFSET);
+      assign even_terms[16:11] = '0;
+      assign odd_terms[3:0] = product_terms(c[1], basis(1, n));
+      assign odd_terms[7:4] = product_terms(c[3], basis(3, n));
+      assign odd_terms[11:8] = product_terms(c[5], basis(5, n));
+      assign odd_terms[15:12] = product_terms(c[7], basis(7, n));
+      assign odd_terms[16] = WIDTH'(ODD_OFFSET);
+      assign even_pair = compress(even_terms);
+      assign odd_pair = compress(odd_terms);
+      always_ff @(posedge gated_clk) begin
+        even <= even_pair[0] + even_pair[1];
+        odd <= odd_pair[0] + odd_pair[1];
+      end
+
+      // SECOND STAGE: BUTTERFLY, ROUND, CLIP
+      assign front = (WIDTH+1)'(even) + (WIDTH+1)'(odd);
+      assign back = (WIDTH+1)'(even) - (WIDTH+1)'(odd);
+
+      always_ff @(posedge gated_clk) begin
+        out_coef[16*(8*y+n) +: 16] <= clip16(18'(front >>> 7));
+        out_coef[16*(8*y+7-n) +: 16] <= clip16(18'(back >>> 7));
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(in_valid && half_valid))
+        else $error("row pass: block enters while another is in it");
+    end
+  end
+
+endmodule

@@ -1,0 +1,396 @@
+// Tile-to-raster segment buffer, written by block and drained by line.
+module crf_raster
+  import crf_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_en,
+  input  logic         in_valid,
+  input  logic [319:0] in_samples,
+  input  logic [63:0]  in_info,
+  input  logic         seg_term,
+  input  logic         seg_term_bank,
+  input  logic         stage_empty,
+  input  logic [2:0]   out_space,
+  output logic [1:0]   bank_ready,
+  output logic [1:0]   term_ok,
+  output logic         beat_valid,
+  output logic [127:0] beat_data,
+  output logic         beat_last,
+  output logic [12:0]  beat_user
+);
+
+  localparam logic [3:0] LAST_LINE = 4'd11;
+  localparam int QUEUE_BEATS = 4;         // bound on beats queued at the output or in flight
+  localparam logic [9:0] SINCE_LIMIT = 10'h3ff;
+
+  // Word (row, half) of a block lies in RAM (first + row + half) mod 3. Step t
+  // writes the t-th word of each RAM's list, so the words split 3 + 3 + 2.
+  // Result: {valid, row, half}.
+  function automatic logic [3:0] block_word(input logic [1:0] step, input logic [1:0] offset);
+    case ({step, offset})
+      4'b00_00: return {1'b1, 2'd0, 1'b0};
+      4'b01_00: return {1'b1, 2'd3, 1'b0};
+      4'b10_00: return {1'b1, 2'd2, 1'b1};
+      4'b00_01: return {1'b1, 2'd1, 1'b0};
+      4'b01_01: return {1'b1, 2'd0, 1'b1};
+      4'b10_01: return {1'b1, 2'd3, 1'b1};
+      4'b00_10: return {1'b1, 2'd2, 1'b0};
+      4'b01_10: return {1'b1, 2'd1, 1'b1};
+      default:  return 4'b0000;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] next_ram(input logic [1:0] ram);
+    return ram == 2'd2 ? 2'd0 : ram + 2'd1;
+  endfunction
+
+  // Words of lines 0 to line-1 in RAM ram, for lines of 3 x third + rest words.
+  function automatic logic [7:0] line_base(input logic [3:0] line, input logic [1:0] ram,
+                                           input logic [4:0] third, input logic [1:0] rest);
+    logic [8:0] whole;
+    logic [3:0] same;
+    logic [3:0] next;
+
+    whole = 9'(line * third);
+    same = 4'((line + 4'd2 - 4'(ram)) / 4'd3);
+    next = 4'((line + 4'd2 - 4'(next_ram(ram))) / 4'd3);
+    case (rest)
+      2'd1: return 8'(whole + 9'(same));
+      2'd2: return 8'(whole + 9'(line - next));
+      default: return 8'(whole);
+    endcase
+  endfunction
+
+  // BLOCK FIELDS
+  logic [1:0] kind;
+  logic [4:0] area;
+  logic [4:0] width_code;
+  logic [7:0] tag;
+  logic       bank;
+  logic       first;
+  logic       last;
+  logic       flagged;
+
+  assign kind = in_info[INFO_KIND +: 2];
+  assign area = in_info[INFO_AREA +: 5];
+  assign width_code = in_info[INFO_WIDTH +: 5];
+  assign tag = in_info[INFO_TAG +: 8];
+  assign bank = in_info[INFO_BANK];
+  assign first = in_info[INFO_FIRST];
+  assign last = in_info[INFO_LAST];
+  assign flagged = in_info[INFO_OVERRUN] | in_info[INFO_FRAMING];
+
+  // CLOCK GATE
+  logic       gated_clk;
+  logic [1:0] write_step;
+  logic [1:0] term_seen;
+  logic       read_valid;
+
+  crf_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (rst | in_valid | write_step != 2'd0 | seg_term | term_seen != 2'd0 | read_valid),
+    .test_en   (test_en),
+    .gated_clk (gated_clk)
+  );
+
+  // WRITE PLACEMENT
+  // The predictor holds a block on its outputs for the three write steps.
+  logic       writing;
+  logic [1:0] step;
+  logic [6:0] line_words;
+  logic [4:0] third;
+  logic [1:0] rest;
+  logic [1:0] first_ram;
+  logic [6:0] first_word;
+
+  assign writing = in_valid | write_step != 2'd0;
+  assign step = in_valid ? 2'd0 : write_step;
+  assign line_words = {1'b0, width_code, 1'b0} + 7'd2;
+  assign third = 5'(line_words / 7'd3);
+  assign rest = 2'(line_words % 7'd3);
+  assign first_word = {1'b0, area, 1'b0} + {3'd0, kind, 2'd0};
+  assign first_ram = 2'(first_word % 7'd3);
+
+  logic [2:0]       write_word;           // RAM r takes a word this step
+  logic [2:0][7:0]  write_addr;
+  logic [2:0][63:0] write_data;
+  logic [2:0][3:0]  write_line;
+  logic [2:0][5:0]  write_index;
+
+  for (genvar r = 0; r < 3; r++) begin : g_place
+    logic [1:0] offset;
+    logic [3:0] placement;
+    logic [1:0] row;
+    logic       half;
+
+    assign offset = first_ram == 2'(r) ? 2'd0 : (next_ram(first_ram) == 2'(r) ? 2'd1 : 2'd2);
+    assign placement = block_word(step, offset);
+    assign row = placement[2:1];
+    assign half = placement[0];
+    assign write_word[r] = writing && placement[3];
+    assign write_line[r] = {kind, 2'd0} + {2'd0, row};
+    assign write_index[r] = {area, half};
+    assign write_addr[r] = line_base(write_line[r], 2'(r), third, rest) + 8'(write_index[r] / 6'd3);
+
+    for (genvar s = 0; s < 4; s++) begin : g_sample
+      assign write_data[r][16*s +: 16] = {in_samples[10*(8*row+4*half+s) +: 10], 6'd0};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      write_step <= 2'd0;
+    end else begin
+      write_step <= in_valid ? 2'd1 : (write_step == 2'd1 ? 2'd2 : 2'd0);
+    end
+  end
+
+  // BANK STATE
+  logic [1:0]      width_known;           // first block of the bank's segment arrived
+  logic [1:0]      filled;                // last block of the bank's segment arrived
+  logic [1:0][4:0] bank_width;
+  logic [1:0][7:0] bank_tag;
+  logic [1:0]      bank_error;
+  logic [1:0][6:0] bank_blocks;
+  logic [1:0][5:0] due_wait;              // cycles until the drain is due
+  logic [1:0][8:0] beat_bound;            // drain beats, bound used before the width arrives
+  logic [8:0]      bound_next;
+  logic [9:0]      since_term;
+  logic            drain_bank;
+  logic            read;
+  logic            read_last;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      width_known <= '0;
+      filled <= '0;
+      bank_error <= '0;
+      bank_blocks <= '0;
+      term_seen <= '0;
+      due_wait <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (in_valid && bank == 1'(b)) begin
+          if (first) begin
+            width_known[b] <= 1'b1;
+            bank_width[b] <= width_code;
+            bank_tag[b] <= tag;
+            bank_error[b] <= flagged;
+            bank_blocks[b] <= 7'd1;
+          end else begin
+            bank_error[b] <= bank_error[b] | flagged;
+            bank_blocks[b] <= bank_blocks[b] + 7'd1;
+          end
+          if (last) begin
+            filled[b] <= 1'b1;
+          end
+        end
+
+        if (seg_term && seg_term_bank == 1'(b)) begin
+          term_seen[b] <= 1'b1;
+          due_wait[b] <= 6'(DRAIN_START - 1);
+          beat_bound[b] <= bound_next;
+        end else if (due_wait[b] != 6'd0) begin
+          due_wait[b] <= due_wait[b] - 6'd1;
+        end
+
+        if (read_last && drain_bank == 1'(b)) begin
+          term_seen[b] <= 1'b0;
+          width_known[b] <= 1'b0;
+          filled[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A segment's blocks enter the bank only once its earlier segment has drained.
+  assign bank_ready = ~filled;
+
+  // DRAIN
+  logic [3:0]      line;
+  logic [1:0]      line_ram;              // line mod 3
+  logic [4:0]      beat;
+  logic [1:0]      ram_low;               // RAM of the beat's low word
+  logic [1:0]      ram_high;
+  logic [2:0][7:0] read_addr;
+  logic [8:0]      drained;
+  logic            line_end;
+  logic            due;
+
+  assign due = term_seen[drain_bank] && due_wait[drain_bank] == 6'd0;
+  assign read = due && out_space != 3'd0;
+  assign line_end = beat == bank_width[drain_bank];
+  assign read_last = read && line_end && line == LAST_LINE;
+  assign ram_high = next_ram(ram_low);
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      drain_bank <= 1'b0;
+      line <= '0;
+      line_ram <= '0;
+      beat <= '0;
+      ram_low <= '0;
+      read_addr <= '0;
+      drained <= '0;
+    end else if (read) begin
+      read_addr[ram_low] <= read_addr[ram_low] + 8'd1;
+      read_addr[ram_high] <= read_addr[ram_high] + 8'd1;
+      drained <= drained + 9'd1;
+      if (read_last) begin
+        drain_bank <= ~drain_bank;
+        line <= '0;
+        line_ram <= '0;
+        beat <= '0;
+        ram_low <= '0;
+        read_addr <= '0;
+        drained <= '0;
+      end else if (line_end) begin
+        line <= line + 4'd1;
+        line_ram <= next_ram(line_ram);
+        beat <= '0;
+        ram_low <= next_ram(line_ram);
+      end else begin
+        beat <= beat + 5'd1;
+        ram_low <= next_ram(ram_high);
+      end
+    end
+  end
+
+  // READ DATA SELECT
+  logic [5:0] select_low;
+  logic [5:0] select_high;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= read;
+    end
+    select_low <= 6'd1 << ((drain_bank ? 3'd3 : 3'd0) + 3'(ram_low));
+    select_high <= 6'd1 << ((drain_bank ? 3'd3 : 3'd0) + 3'(ram_high));
+    beat_last <= line_end;
+    beat_user <= {bank_error[drain_bank], line[2:0], line[3], bank_tag[drain_bank]};
+  end
+
+  // RAMS
+  logic [5:0]       ram_write;
+  logic [5:0]       ram_read;
+  logic [5:0][63:0] ram_data;
+
+  for (genvar i = 0; i < 6; i++) begin : g_ram
+    localparam logic RAM_BANK = 1'(i / 3);
+    localparam int RAM_INDEX = i % 3;
+
+    assign ram_write[i] = write_word[RAM_INDEX] && bank == RAM_BANK;
+    assign ram_read[i] = read && drain_bank == RAM_BANK
+                      && (ram_low == 2'(RAM_INDEX) || ram_high == 2'(RAM_INDEX));
+
+    crf_sram_256x64 u_ram (
+      .clk    (clk),
+      .enable (ram_write[i] | ram_read[i]),
+      .write  (ram_write[i]),
+      .addr   (ram_write[i] ? write_addr[RAM_INDEX] : read_addr[RAM_INDEX]),
+      .wdata  (write_data[RAM_INDEX]),
+      .rdata  (ram_data[i])
+    );
+  end
+
+  logic [63:0] low_word;
+  logic [63:0] high_word;
+
+  always_comb begin
+    low_word = '0;
+    high_word = '0;
+    for (int i = 0; i < 6; i++) begin
+      low_word = low_word | (ram_data[i] & {64{select_low[i]}});
+      high_word = high_word | (ram_data[i] & {64{select_high[i]}});
+    end
+  end
+
+  assign beat_data = {high_word, low_word};
+
+  assign beat_valid = read_valid;
+
+  // TERMINATION CHECK
+  // A terminating beat for bank b may go when bank b is free, no block waits
+  // in staging, and the other bank's drain would issue its last read by cycle
+  // 54 with the output ready. The check is registered, so it asks for the due
+  // wait, the beats left and the output queue to add up to 54 one cycle early.
+  // Before a segment's first block arrives its width is unknown. Its blocks
+  // entered lanes at least LOAD_SPACING cycles apart after the previous
+  // terminating beat, which bounds its drain by since / 2 + 4 beats.
+  logic [1:0] in_time;
+  logic [9:0] bound_full;
+
+  assign bound_full = since_term / 10'(LOAD_SPACING / 4) + 10'd4;
+  assign bound_next = bound_full > 10'd384 ? 9'd384 : 9'(bound_full);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      since_term <= '0;
+      in_time <= '0;
+    end else begin
+      if (seg_term) begin
+        since_term <= 10'd1;
+      end else if (since_term != SINCE_LIMIT) begin
+        since_term <= since_term + 10'd1;
+      end
+      for (int b = 0; b < 2; b++) begin
+        logic       other;
+        logic [8:0] total;
+        logic [8:0] left;
+
+        other = ~1'(b);
+        total = width_known[other] ? 9'(bank_width[other]) * 9'd12 + 9'd12 : beat_bound[other];
+        left = total - (drain_bank == other ? drained : 9'd0);
+        if (seg_term && seg_term_bank == other) begin
+          in_time[b] <= 1'b0;
+        end else begin
+          in_time[b] <= !term_seen[other]
+                     || 11'(due_wait[other]) + 11'(left) + 11'(QUEUE_BEATS) <= 11'(DRAIN_START - 1);
+        end
+      end
+    end
+  end
+
+  assign term_ok = in_time & ~term_seen & {2{stage_empty}};
+
+  // CHECKS
+  logic term_parity;                      // bank of the next terminating beat
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      term_parity <= 1'b0;
+    end else if (seg_term) begin
+      term_parity <= ~term_parity;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!seg_term || seg_term_bank == term_parity)
+        else $error("raster: terminating beat for bank %0d out of turn", seg_term_bank);
+      for (int i = 0; i < 6; i++) begin
+        assert (!(ram_write[i] && ram_read[i]))
+          else $error("raster: RAM %0d written and read in one cycle", i);
+      end
+      for (int r = 0; r < 3; r++) begin
+        assert (!write_word[r] || 2'((write_line[r] + 4'(write_index[r] % 6'd3)) % 4'd3) == 2'(r))
+          else $error("raster: word of line %0d placed in RAM %0d", write_line[r], r);
+      end
+      assert (!(in_valid && write_step != 2'd0))
+        else $error("raster: block arrives during the writes of another");
+      assert (!(in_valid && first && (width_known[bank] || filled[bank])))
+        else $error("raster: segment enters bank %0d before it drained", bank);
+      assert (!(seg_term && term_seen[seg_term_bank]))
+        else $error("raster: segment terminates on bank %0d before it drained", seg_term_bank);
+      if (read && line == 4'd0 && beat == 5'd0) begin
+        assert (filled[drain_bank] && !(writing && bank == drain_bank)
+                && bank_blocks[drain_bank] == 7'(3 * (int'(bank_width[drain_bank]) + 1)))
+          else $error("raster: drain of bank %0d starts before all blocks are written", drain_bank);
+      end
+    end
+  end
+
+endmodule
