@@ -16,6 +16,42 @@ sdc = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
+# PORTS
+# Budgets of the ports that the specification gives no figure for, and the
+# driver and load of every port.
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.424]                # leaves the same control block as the west stream
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.424]
+output_ns = [0.0, 0.424]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]                  # half the 100 MHz shift period
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.424]
+output_ns = [0.0, 0.424]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"

@@ -1,0 +1,155 @@
+Floorplan, power and clock plan
+===============================
+
+The floorplan follows the data flow from west to east: input and lanes in
+the west third, staging RAMs and the transform in the middle third, the
+segment buffer and the output stage in the east third. The scripts in
+``flow/scripts`` find every macro, port and net by query, so they do not
+depend on instance numbering.
+
+Outline
+-------
+
+The core is sized from synthesis at 54% starting utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells after synthesis (scan flops swapped in)
+     - @CELL_AREA@ um2
+   * - RAMs, 2 x 33.25 x 46.8 + 6 x 16.72 x 42.0
+     - 7,326 um2
+   * - core at 54%
+     - @CORE_AREA@ um2
+   * - core, 2:1
+     - @CORE_SIZE@ um
+   * - die (core plus 3.24 um on each side for the endcaps and the pin ring)
+     - @DIE_SIZE@ um
+
+Every side is a multiple of the placement site (0.054 um) and of the row
+height (0.27 um). The outline is fixed from RTL freeze on.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAMs
+     - place
+     - orientation
+   * - staging, 2 x ``fakeram7_64x256``
+     - middle third, one against the north edge and one against the south
+       edge, just east of the lanes' third
+     - R0 on the north edge, MX on the south edge, so both have their pins
+       on the west side, facing the lanes
+   * - segment buffer, 6 x ``fakeram_256x64``
+     - east third, bank 0 against the north edge and bank 1 against the south
+       edge, flush with the east core edge, 8 um apart
+     - as the staging RAMs, pins west
+
+Every RAM keeps 4 um free of cells on its pin side and 2 um on its other
+inner sides. The 8 um channels between segment-buffer RAMs are blocked for
+cells, because the keep-outs would leave only slivers there, and they carry
+the pin escapes of the RAM to their east. The output stage and the drain
+logic sit in the middle channel between the two RAM rows, which opens onto
+the east pins.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+   * - ``s_axis_*``
+     - west, centred, 0.48 um apart
+     - M4
+   * - ``m_axis_*``
+     - east, in the channel between the two rows of segment-buffer RAMs
+     - M4
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+
+No signal uses a layer above M7.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+   * - M1, M2
+     - rails on every row
+   * - M5
+     - 0.12 um, pitch 5.4 um
+   * - M6
+     - 0.288 um, pitch 5.4 um
+   * - M7
+     - 0.544 um, VDD and VSS alternating every 9.6 um, so each rail has a
+       strap every 19.2 um; these are the block's power pins
+
+The RAMs' supply rails on M4 are reached from the M5 straps that cross them.
+The M6 to M7 vias use a cut pitch of 0.34 um by 0.08 um to keep the deck's
+via spacing. The chip's M8 straps are assumed to cross the block every 30 um
+for each rail and to feed it at every crossing with our M7 straps. Static IR
+drop is judged by the sign-off command with the RAMs at 1.5 mW (256x64) and
+2.0 mW (64x256), against 3% of the supply on each rail. It has not been run
+yet.
+
+Clocks
+------
+
+There is one clock, ``clk``, entering at the south edge. Each lane, the
+transform, the predictor and the raster logic have their own clock gate
+(``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``). The clock tree is built
+after placement. The plan for it is:
+
+- one tree from the south pin, with LVT buffers and the clock wires
+  estimated on M5, where the resistance is lowest of the lower layers
+- the RAM clock pins taken off the tree builder's macro tree and hung on the
+  register tree, so that RAMs and flops see the same insertion delay
+- hold repaired at the FF corner with a margin, in both modes
+
+Timing modes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SDC
+     - period
+     - case analysis
+   * - ``func``
+     - ``flow/constraints/func.sdc``
+     - 943 ps
+     - ``scan_en`` = 0 at sign-off; free in the flow so shift paths get hold
+       repair
+   * - ``shift``
+     - ``flow/constraints/shift.sdc``
+     - 10 ns
+     - ``scan_en`` = 1
+
+Both modes use 28 ps of setup and 8 ps of hold uncertainty, 5% derates on
+cells and nets, and 10% on the RAMs, whose only view is typical. Port
+budgets count from the mean clock arrival: 424 ps on the west stream and
+``rst_n``, 377 ps on the east stream. The scan ports take half the shift
+period. There is no multicycle or false path. The parse-lane loop is a
+single-cycle path.
+
+Scan
+----
+
+Every flop is swapped to the kit's ``SDFH`` scan flop of the same drive after
+the floorplan. After global placement the flops are ordered by location into
+8 chains of equal length, from ``scan_in[i]`` to ``scan_out[i]``. The kit's
+scan flop has only QN, so each chain inverts. The RAMs are not in the
+chains.

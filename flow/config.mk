@@ -1,0 +1,75 @@
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = royan_crf
+export DESIGN_NICKNAME = royan_crf
+
+ROYAN_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+ROYAN_FLOW := $(ROYAN_ROOT)/flow
+
+# The RTL list is design.json's, package first.
+ROYAN_RTL := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(ROYAN_ROOT)/design.json)
+export VERILOG_FILES ?= $(addprefix $(ROYAN_ROOT)/,$(ROYAN_RTL))
+export SDC_FILE = $(ROYAN_FLOW)/constraints/func.sdc
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# CORNERS AND CELLS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# SYNTHESIS
+# The stock adder map builds adders from the slow FAx1 and HAxp5 cells, so
+# ABC maps them with the rest of the logic.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ABC sees neither the RAMs' 240 ps clock-to-output, nor wires, derates and
+# uncertainty, and at the real 943 ps it maps the transform's adders as slow
+# chains. It is given 600 ps instead.
+export ABC_CLOCK_PERIOD_IN_PS ?= 600
+
+# FLOORPLAN
+export DIE_AREA = 0 0 287.28 145.8
+export CORE_AREA = 3.24 3.24 284.04 142.56
+export POST_FLOORPLAN_TCL = $(ROYAN_FLOW)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(ROYAN_FLOW)/scripts/macros.tcl
+
+# Rows stop 4 um from the sides of every RAM, which removes them from the
+# 8 um channels between segment buffer RAMs.
+export MACRO_ROWS_HALO_X = 4
+export MACRO_ROWS_HALO_Y = 2
+
+# Pins are placed after the grid, so that the south pins can keep off the
+# M5 straps.
+export PDN_TCL = $(ROYAN_FLOW)/scripts/pdn.tcl
+export POST_PDN_TCL = $(ROYAN_FLOW)/scripts/pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+
+# Buffers that the resizer drops at RAM pins deep in a channel legalise at
+# the channel mouth, up to 42 um away.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {50 50}
+export POST_GLOBAL_PLACE_TCL = $(ROYAN_FLOW)/scripts/scan_stitch.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# TIMING REPAIR
+export HOLD_SLACK_MARGIN = 10
+
+# RUN
+export WORK_HOME ?= $(ROYAN_ROOT)/build/flow
+export NUM_CORES = 4
