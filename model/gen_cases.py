@@ -291,10 +291,13 @@ def case_reset_b():
 
 
 def case_reset_c():
-    # no configuration beat, so the reset set applies (W = 256, tag 0, unity scales)
-    beats = []
-    for k in range(2):
-        beats += segment_beats(image_segment(920 + k, 256, UNITY, "gradient"))
+    # No configuration beat before the first segment, so the reset set applies
+    # (W = 256, tag 0, unity scales). The W = 8 segment after it is ready long
+    # before the first one has drained, so its terminating beat is held by the
+    # drain check, which must not count beats drained before the reset.
+    beats = segment_beats(image_segment(920, 256, UNITY, "gradient"))
+    beats.append(config_beat(8, 0xC2, REALISTIC))
+    beats += segment_beats(image_segment(921, 8, REALISTIC, "gradient"))
     return beats
 
 

@@ -642,7 +642,9 @@ module royan_crf_tb;
   // transfers an input beat. The second falls with the output draining, two
   // cycles after a transfer, so the input normally takes the next beat in
   // cycle t+1. Both beats are lost and never sent again. The repeat of
-  // reset_b only carries traffic into the second reset.
+  // reset_b only carries traffic into the second reset. After it, the W = 8
+  // segment of reset_c waits on the drain of the W = 256 one, so a drain
+  // count kept across the reset shows as a latency above 57.
   task automatic run_reset();
     stall_from = 40;
     while (sink_count < 40)
