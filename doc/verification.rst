@@ -129,3 +129,25 @@ staging RAM is read and written in one cycle, no segment-buffer RAM gets two
 accesses in one cycle, no drain starts before all blocks of its segment are
 written, no two lanes write staging in one cycle, lane loads are at least 8
 cycles apart, and no lane is loaded while busy.
+
+Mutants
+-------
+
+The sign-off mutant check runs on every landing. Two mutants survive the
+current bench, and no test written from the specification can catch them:
+
+- The raster's ``width_known`` flag held at 1. It only feeds the rule that
+  decides when a terminating beat may be taken. It can change the cycle at
+  which a W = 8 segment's terminating beat is accepted, but the stale width it
+  uses still counts at least the 12 beats of such a drain, so data and
+  latency stay the same. The specification leaves the acceptance cycle open.
+- The column pass's clock-gate enable with ``rst`` inverted. The gate then
+  runs in every cycle outside reset. The registers behind it have no reset,
+  and the predictor reads them only after both versions have clocked them
+  alike, so only power changes. A cycle-by-cycle trace of both streams
+  matched the unmutated design in the reset, workload, random, backpressure,
+  framing and coeffs runs.
+
+A third survivor, the lost reset of the raster's drained-beat count, is
+caught since ``reset_c`` follows its W = 256 segment with a W = 8 segment
+whose terminating beat must wait for a drain that the second reset cut short.
