@@ -47,7 +47,8 @@ bench-lanes5:
 	  --top-module royan_crf_tb --Mdir build/lanes5/obj -Irtl \
 	  $(RTL) $(MODELS) scripts/sim/icg_model.sv tb/royan_crf_tb.sv -o bench > build/lanes5/build.log
 	for run in workload widths; do \
-	  build/lanes5/obj/bench +test=$$run +period_ns=0.943 | tee build/lanes5/$$run.log | tail -1 | grep -qx 'BENCH PASS' || exit 1; \
+	  build/lanes5/obj/bench +test=$$run +period_ns=0.943 > build/lanes5/$$run.log; \
+	  grep -v '^- ' build/lanes5/$$run.log | tail -1 | grep -qx 'BENCH PASS' || { echo "lanes5 $$run failed"; exit 1; }; \
 	done
 	grep -h '^FIGURE' build/lanes5/*.log
 
