@@ -8,7 +8,8 @@ FLOW_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 # list is given here. DFFHQx4 goes because it has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS stages must run one after another, also under a parallel make.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
