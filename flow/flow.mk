@@ -23,8 +23,12 @@ flow-synth:
 flow-floorplan: flow-synth
 	$(ORFS) floorplan
 
+# Placement ends with a setup repair on placement parasitics, which ORFS
+# keeps as a separate step.
+FLOW_PLACED_REPAIRED = 3_6_place_repair_timing.odb
+
 flow-place: flow-floorplan
-	$(ORFS) place
+	$(ORFS) place place_repair_timing
 
 # CI stops after global placement, which already carries the scan chains.
 # It places without timing, because it checks the constraints, macros,
@@ -37,7 +41,7 @@ flow-ci: flow-floorplan
 
 flow-place-report: flow-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report \
-	  REPORT_DIR=$(FLOW_WORK)/place_report
+	  REPORT_DIR=$(FLOW_WORK)/place_report REPORT_DB=$(FLOW_PLACED_REPAIRED)
 	klayout -zz -r flow/scripts/layout_picture.py \
 	  -rd placement=$(FLOW_WORK)/place_report/placement.txt \
 	  -rd picture=$(FLOW_WORK)/place_report/layout.png

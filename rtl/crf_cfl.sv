@@ -5,6 +5,7 @@ module crf_cfl
   input  logic         clk,
   input  logic         rst,
   input  logic         test_en,
+  input  logic         in_valid_next,     // a block arrives in the next cycle, its info already valid
   input  logic         in_valid,
   input  logic [319:0] in_residual,
   input  logic [63:0]  in_info,
@@ -13,10 +14,10 @@ module crf_cfl
   output logic [63:0]  out_info
 );
 
-  function automatic logic [9:0] clip_sample(input logic signed [13:0] value);
-    if (value > 14'sd1023) begin
+  function automatic logic [9:0] clip_sample(input logic signed [12:0] value);
+    if (value > 13'sd1023) begin
       return 10'd1023;
-    end else if (value < 14'sd0) begin
+    end else if (value < 13'sd0) begin
       return 10'd0;
     end else begin
       return value[9:0];
@@ -37,21 +38,24 @@ module crf_cfl
   assign cr_offset = in_info[INFO_CR_OFFSET +: 4];
 
   // AREA STATE PIPELINE
-  // The mean and the differences are formed in the two cycles after the luma
-  // bottom block, which staging places at least three cycles before the CbCr block.
+  // The mean is formed in the cycle after the luma bottom block. The column
+  // pass holds the info of a block one cycle before the block itself, so the
+  // CbCr correction is formed in that cycle and only the residual is added
+  // with the block. Staging places the CbCr block at least three cycles after
+  // the luma bottom block, so the mean is ready by then.
   logic       mean_load;
-  logic       diff_load;
+  logic       prepare;
   logic [1:0] next_kind;
+
+  assign prepare = in_valid_next && kind == KIND_CHROMA;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mean_load <= 1'b0;
-      diff_load <= 1'b0;
       next_kind <= KIND_LUMA_TOP;
       out_valid <= 1'b0;
     end else begin
       mean_load <= in_valid && kind == KIND_LUMA_BOTTOM;
-      diff_load <= mean_load;
       if (in_valid) begin
         next_kind <= kind == KIND_CHROMA ? KIND_LUMA_TOP : kind + 2'd1;
       end
@@ -62,7 +66,7 @@ module crf_cfl
   // CLOCK GATES
   // The block registers load only with a block, because the column pass
   // output can change in the two cycles after it. The area state has its
-  // own gate for the mean and difference cycles.
+  // own gate for the mean and correction cycles.
   logic block_clk;
   logic area_clk;
 
@@ -75,7 +79,7 @@ module crf_cfl
 
   crf_clock_gate u_clock_gate_area (
     .clk       (clk),
-    .enable    (mean_load | diff_load | rst),
+    .enable    (mean_load | prepare | rst),
     .test_en   (test_en),
     .gated_clk (area_clk)
   );
@@ -91,7 +95,6 @@ module crf_cfl
   logic [9:0] average_next [8];
   logic [9:0] average [16];
   logic [9:0] mean;
-  logic signed [10:0] diff [16];
 
   for (genvar cy = 0; cy < 2; cy++) begin : g_average_row
     for (genvar cx = 0; cx < 4; cx++) begin : g_average_col
@@ -117,7 +120,7 @@ module crf_cfl
     end
   end
 
-  // MEAN AND DIFFERENCES
+  // MEAN
   logic [13:0] total;
 
   always_comb begin
@@ -127,27 +130,19 @@ module crf_cfl
     end
   end
 
-  always_ff @(posedge area_clk) begin
-    if (mean_load) begin
-      mean <= total[13:4];
-    end
-    if (diff_load) begin
-      for (int i = 0; i < 16; i++) begin
-        diff[i] <= $signed({1'b0, average[i]}) - $signed({1'b0, mean});
-      end
-    end
-  end
+  // CHROMA CORRECTION
+  // base = 512 + 4 * offset + ((scale * (average - mean) + 4) >> 3) for every
+  // chroma sample, registered in the cycle before the CbCr block.
+  logic signed [11:0] base [32];
+  logic signed [11:0] base_next [32];
 
-  // CHROMA SAMPLES
-  logic [9:0] chroma [32];
-
-  for (genvar y = 0; y < 4; y++) begin : g_chroma_row
-    for (genvar x = 0; x < 8; x++) begin : g_chroma_col
+  for (genvar y = 0; y < 4; y++) begin : g_base_row
+    for (genvar x = 0; x < 8; x++) begin : g_base_col
       logic signed [3:0]  scale;
       logic signed [3:0]  offset;
+      logic signed [10:0] diff;
       logic signed [14:0] product;
       logic signed [11:0] shift;
-      logic signed [13:0] value;
 
       if (x % 2 == 0) begin : g_cb
         assign scale = cb_scale;
@@ -157,14 +152,30 @@ module crf_cfl
         assign offset = cr_offset;
       end
 
-      assign product = scale * diff[4*y+x/2];
+      assign diff = $signed({1'b0, average[4*y+x/2]}) - $signed({1'b0, mean});
+      assign product = scale * diff;
       assign shift = 12'((product + 15'sd4) >>> 3);
-      assign value = 14'sd512
-                   + 14'(offset) * 14'sd4
-                   + 14'($signed(in_residual[10*(8*y+x) +: 10]))
-                   + 14'(shift);
-      assign chroma[8*y+x] = clip_sample(value);
+      assign base_next[8*y+x] = 12'sd512 + 12'(offset) * 12'sd4 + shift;
     end
+  end
+
+  always_ff @(posedge area_clk) begin
+    if (mean_load) begin
+      mean <= total[13:4];
+    end
+    if (prepare) begin
+      base <= base_next;
+    end
+  end
+
+  // CHROMA SAMPLES
+  logic [9:0] chroma [32];
+
+  for (genvar i = 0; i < 32; i++) begin : g_chroma
+    logic signed [12:0] value;
+
+    assign value = 13'($signed(in_residual[10*i +: 10])) + 13'(base[i]);
+    assign chroma[i] = clip_sample(value);
   end
 
   // OUTPUT REGISTERS
@@ -180,7 +191,9 @@ module crf_cfl
     if (!rst && in_valid) begin
       assert (kind == next_kind)
         else $error("predictor: block kind %0d out of order", kind);
-      assert (!(kind == KIND_CHROMA && (mean_load || diff_load)))
+    end
+    if (!rst && prepare) begin
+      assert (!mean_load)
         else $error("predictor: CbCr block before its mean is ready");
     end
   end

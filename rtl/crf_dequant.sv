@@ -5,26 +5,62 @@ module crf_dequant
   input  logic         clk,
   input  logic         rst,
   input  logic         test_en,
+  input  logic         in_valid_next,     // staging read, the block arrives in the next cycle
+  input  logic [6:0]   in_scale_next,
   input  logic         in_valid,
   input  logic [255:0] in_word0,
   input  logic [255:0] in_word1,
   output logic         out_valid,
   output logic [511:0] out_coef,
+  output logic [31:0]  out_coef_carry,    // carry into bit 8 of each coefficient, not yet added
   output logic [63:0]  out_info
 );
 
-  function automatic logic [15:0] clip16(input logic signed [19:0] value);
-    if (value > 20'sd32767) begin
-      return 16'h7fff;
-    end else if (value < -20'sd32768) begin
-      return 16'h8000;
+  localparam int GROUPS = 8;              // copies of the scale operands
+
+  // Smallest level magnitude whose product with scale reaches bound, or
+  // 8193, which no level reaches.
+  function automatic logic [14:0] clip_limit(input int bound, input int scale);
+    if (scale == 0 || (bound + scale - 1) / scale > 8193) begin
+      return 15'd8193;
     end else begin
-      return value[15:0];
+      return 15'((bound + scale - 1) / scale);
     end
   endfunction
 
-  // CLOCK GATE
+  function automatic logic [127:0][14:0] limit_table(input int bound, input logic negate);
+    for (int s = 0; s < 128; s++) begin
+      limit_table[s] = negate ? -clip_limit(bound, s) : clip_limit(bound, s);
+    end
+  endfunction
+
+  localparam logic [127:0][14:0] HIGH_LIMITS = limit_table(131070, 1'b0);
+  localparam logic [127:0][14:0] LOW_LIMITS = limit_table(131075, 1'b1);
+
+  // Two 3:2 levels reduce four rows to a sum and a carry vector.
+  function automatic logic [1:0][15:0] compress(input logic [3:0][15:0] rows);
+    logic [15:0] sum;
+    logic [15:0] carry;
+
+    sum = rows[0];
+    carry = rows[1];
+    for (int i = 2; i < 4; i++) begin
+      logic [15:0] a;
+      logic [15:0] b;
+      logic [15:0] c;
+
+      a = sum;
+      b = carry;
+      c = rows[i];
+      sum = a ^ b ^ c;
+      carry = ((a & b) | (a & c) | (b & c)) << 1;
+    end
+    return {carry, sum};
+  endfunction
+
+  // CLOCK GATES
   logic gated_clk;
+  logic scale_clk;
 
   crf_clock_gate u_clock_gate (
     .clk       (clk),
@@ -33,21 +69,101 @@ module crf_dequant
     .gated_clk (gated_clk)
   );
 
-  // SCALE
-  logic [6:0]  scale;
-  logic [47:0] info;
+  crf_clock_gate u_clock_gate_scale (
+    .clk       (clk),
+    .enable    (in_valid_next | rst),
+    .test_en   (test_en),
+    .gated_clk (scale_clk)
+  );
 
-  assign scale = in_word0[224 + INFO_SCALE +: 7];
-  assign info = {in_word1[239:224], in_word0[255:224]};
+  // SCALE OPERANDS
+  // The scale is recoded into four radix-4 Booth digits from -2 to 2, and
+  // the clip limits are looked up from it. Both are registered in the cycle
+  // of the staging read, so they fan out to all 32 products during the RAM
+  // access and only the levels are late. A coefficient saturates high when
+  // level * scale + 2 reaches 2^17 and low when it falls below -2^17, so a
+  // comparison of the level with the limits decides the clip in parallel
+  // with the product.
+  logic [8:0]  scale_bits;
+  logic [3:0]  plus_one_next;
+  logic [3:0]  minus_one_next;
+  logic [3:0]  plus_two_next;
+  logic [3:0]  minus_two_next;
+  logic [2:0]  negative_next;             // the top digit is never negative
+  logic [14:0] high_limit_next;
+  logic [14:0] low_limit_next;
+
+  assign scale_bits = {1'b0, in_scale_next, 1'b0};
+
+  for (genvar j = 0; j < 4; j++) begin : g_digit
+    logic low;
+    logic middle;
+    logic high;
+
+    assign low = scale_bits[2*j];
+    assign middle = scale_bits[2*j+1];
+    assign high = scale_bits[2*j+2];
+    assign plus_one_next[j] = !high & (middle ^ low);
+    assign minus_one_next[j] = high & (middle ^ low);
+    assign plus_two_next[j] = !high & middle & low;
+    assign minus_two_next[j] = high & !middle & !low;
+    if (j < 3) begin : g_negative
+      assign negative_next[j] = high & !(middle & low);
+    end
+  end
+
+  assign high_limit_next = HIGH_LIMITS[in_scale_next];
+  assign low_limit_next = LOW_LIMITS[in_scale_next];
+
+  // Each group of four coefficients has its own copy of the operands, which
+  // bounds the fan-out of every register. The keep attribute stops synthesis
+  // from merging the copies.
+  logic [GROUPS-1:0][3:0]  plus_one;
+  logic [GROUPS-1:0][3:0]  minus_one;
+  logic [GROUPS-1:0][3:0]  plus_two;
+  logic [GROUPS-1:0][3:0]  minus_two;
+  logic [GROUPS-1:0][2:0]  negative;
+  logic [GROUPS-1:0][14:0] high_limit;
+  logic [GROUPS-1:0][14:0] low_limit;
+
+  (* keep *)
+  always_ff @(posedge scale_clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      plus_one[g] <= plus_one_next;
+      minus_one[g] <= minus_one_next;
+      plus_two[g] <= plus_two_next;
+      minus_two[g] <= minus_two_next;
+      negative[g] <= negative_next;
+      high_limit[g] <= high_limit_next;
+      low_limit[g] <= low_limit_next;
+    end
+  end
 
   // MULTIPLY, ROUND, CLIP
-  // The product comes straight off the RAM outputs. Keep the rounding inside
-  // the one multiply-add so that synthesis builds a single tree and adder.
+  // Only bits 17 to 2 of the product are kept. The sign extensions and bias
+  // of the four partial products, the rounding, the increments of the
+  // negative digits and the carry out of bits 1 and 0 are folded into free
+  // bit positions, so the sum has four rows. After the 3:2 levels, the two
+  // bytes are added separately and the carry between them is added in the
+  // row pass, which keeps the carry chain in this cycle to eight bits.
   logic [511:0] coef;
+  logic [31:0]  coef_carry;
 
   for (genvar i = 0; i < 32; i++) begin : g_coef
-    logic signed [13:0] level;
-    logic signed [21:0] product;
+    localparam int GROUP = i / (32 / GROUPS);
+
+    logic [13:0]      level;
+    logic [14:0]      single;
+    logic [14:0]      double;
+    logic [3:0][14:0] partial;
+    logic             low_carry;
+    logic [3:0][15:0] rows;
+    logic [15:0]      sum;
+    logic [15:0]      carry;
+    logic [8:0]       low_byte;
+    logic [7:0]       high_byte;
+    logic             clip_high;
+    logic             clip_low;
 
     if (i < 16) begin : g_word0
       assign level = in_word0[14*i +: 14];
@@ -55,8 +171,32 @@ module crf_dequant
       assign level = in_word1[14*(i-16) +: 14];
     end
 
-    assign product = level * $signed({1'b0, scale}) + 22'sd2;
-    assign coef[16*i +: 16] = clip16(20'(product >>> 2));
+    assign single = {level[13], level};
+    assign double = {level, 1'b0};
+
+    for (genvar j = 0; j < 4; j++) begin : g_partial
+      assign partial[j] = ({15{plus_one[GROUP][j]}} & single)
+                        | ({15{minus_one[GROUP][j]}} & ~single)
+                        | ({15{plus_two[GROUP][j]}} & double)
+                        | ({15{minus_two[GROUP][j]}} & ~double);
+    end
+
+    // Bits 1 and 0 hold partial product 0, the increment of digit 0 and the
+    // constant 2, and carry into bit 2 when they reach 4.
+    assign low_carry = partial[0][1] | (partial[0][0] & negative[GROUP][0]);
+    assign rows[0] = {1'b1, !partial[0][14], partial[0][14], partial[0][14], partial[0][13:2]};
+    assign rows[1] = {1'b0, !partial[1][14], partial[1][13:0]};
+    assign rows[2] = {partial[2][13:0], 1'b0, negative[GROUP][1]};
+    assign rows[3] = {partial[3][11:0], 1'b0, negative[GROUP][2], 1'b0, low_carry};
+
+    assign {carry, sum} = compress(rows);
+
+    assign clip_high = $signed(single) >= $signed(high_limit[GROUP]);
+    assign clip_low = $signed(single) <= $signed(low_limit[GROUP]);
+    assign low_byte = 9'(sum[7:0]) + 9'(carry[7:0]);
+    assign high_byte = sum[15:8] + carry[15:8];
+    assign coef[16*i +: 16] = clip_high ? 16'h7fff : clip_low ? 16'h8000 : {high_byte, low_byte[7:0]};
+    assign coef_carry[i] = low_byte[8] && !clip_high && !clip_low;
   end
 
   // OUTPUT REGISTERS
@@ -70,7 +210,8 @@ module crf_dequant
 
   always_ff @(posedge gated_clk) begin
     out_coef <= coef;
-    out_info[47:0] <= info;
+    out_coef_carry <= coef_carry;
+    out_info[47:0] <= {in_word1[239:224], in_word0[255:224]};
   end
 
   // Bits 255 to 240 of word 1 are zero by format.

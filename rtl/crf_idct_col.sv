@@ -8,15 +8,17 @@ module crf_idct_col
   input  logic         in_valid,
   input  logic [511:0] in_coef,
   input  logic [63:0]  in_info,
+  output logic         out_valid_next,    // out_info already holds the next block
   output logic         out_valid,
   output logic [319:0] out_residual,
   output logic [63:0]  out_info
 );
 
-  function automatic logic [9:0] clip10(input logic signed [14:0] value);
-    if (value > 15'sd511) begin
+  // The value fits 10 bits when its bits 14 to 9 are equal.
+  function automatic logic [9:0] clip10(input logic [14:0] value);
+    if (!value[14] && value[13:9] != 5'b00000) begin
       return 10'h1ff;
-    end else if (value < -15'sd512) begin
+    end else if (value[14] && value[13:9] != 5'b11111) begin
       return 10'h200;
     end else begin
       return value[9:0];
@@ -34,6 +36,21 @@ module crf_idct_col
     end else begin
       second_half <= in_valid;
       out_valid <= second_half;
+    end
+  end
+
+  assign out_valid_next = second_half;
+
+  // Each column input has its own copy of the half select, which bounds its
+  // fan-out. The keep attribute stops synthesis from merging the copies.
+  logic [3:0][3:0] select_half;           // unit, row
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_half <= '0;
+    end else begin
+      select_half <= {16{in_valid}};
     end
   end
 
@@ -150,7 +167,7 @@ module crf_idct_col
     logic [15:0] e [4];
 
     for (genvar k = 0; k < 4; k++) begin : g_in
-      assign e[k] = second_half ? in_coef[16*(8*k+u+4) +: 16] : in_coef[16*(8*k+u) +: 16];
+      assign e[k] = select_half[u][k] ? in_coef[16*(8*k+u+4) +: 16] : in_coef[16*(8*k+u) +: 16];
     end
 
     for (genvar m = 0; m < 4; m++) begin : g_out
@@ -160,7 +177,9 @@ module crf_idct_col
       logic [10:0][WIDTH-1:0]  terms;
       logic [3:0][WIDTH-1:0]   power_terms [2];
       logic [1:0][WIDTH-1:0]   pair;
-      logic signed [WIDTH-1:0] sum;
+      logic [12:0]             low_sum;
+      logic [11:0]             high_sum;
+      logic [WIDTH-1:0]        sum;
 
       // The basis values of rows 0 and 2 are powers of two, one copy each.
       assign power_terms[0] = product_terms(e[0], basis(0, m));
@@ -171,8 +190,13 @@ module crf_idct_col
       assign terms[9:6] = product_terms(e[3], basis(3, m));
       assign terms[10] = WIDTH'(OFFSET);
       assign pair = compress(terms);
-      assign sum = pair[0] + pair[1];
-      assign columns[10*(4*m+u) +: 10] = clip10(15'(sum >>> 10));
+
+      // The upper half is added in parallel with the lower and then selected
+      // by the carry between them.
+      assign low_sum = 13'(pair[0][11:0]) + 13'(pair[1][11:0]);
+      assign high_sum = pair[0][23:12] + pair[1][23:12];
+      assign sum = {low_sum[12] ? high_sum + 12'd1 : high_sum, low_sum[11:0]};
+      assign columns[10*(4*m+u) +: 10] = clip10(15'($signed(sum) >>> 10));
     end
   end
 

@@ -7,16 +7,18 @@ module crf_idct_row
   input  logic         test_en,
   input  logic         in_valid,
   input  logic [511:0] in_coef,
+  input  logic [31:0]  in_coef_carry,     // carry into bit 8 of each coefficient, not yet added
   input  logic [63:0]  in_info,
   output logic         out_valid,
   output logic [511:0] out_coef,
   output logic [63:0]  out_info
 );
 
-  function automatic logic [15:0] clip16(input logic signed [17:0] value);
-    if (value > 18'sd32767) begin
+  // The value fits 16 bits when its bits 17 to 15 are equal.
+  function automatic logic [15:0] clip16(input logic [17:0] value);
+    if (!value[17] && value[16:15] != 2'b00) begin
       return 16'h7fff;
-    end else if (value < -18'sd32768) begin
+    end else if (value[17] && value[16:15] != 2'b11) begin
       return 16'h8000;
     end else begin
       return value[15:0];
@@ -50,8 +52,9 @@ module crf_idct_row
   // Sums are formed as carry-save trees with one carry-propagate adder at the
   // end. A product by a basis constant is a set of shifted copies of the
   // coefficient with its sign bit inverted, so every copy is a positive field
-  // and a constant offset completes the product.
-  localparam int WIDTH = 24;
+  // and a constant offset completes the product. E + O needs 25 bits, and
+  // the carry-save pairs are sums modulo 2^25, so they carry 25 bits too.
+  localparam int WIDTH = 25;
 
   // Basis value T8[k][n]. Row k of the basis is even about its center for
   // even k and odd for odd k, so the table holds samples 0 to 3.
@@ -126,14 +129,15 @@ module crf_idct_row
     return offset;
   endfunction
 
-  function automatic logic [1:0][WIDTH-1:0] compress(input logic [16:0][WIDTH-1:0] terms);
+  // Carry-save reduction of the first size terms to two.
+  function automatic logic [1:0][WIDTH-1:0] compress(input logic [16:0][WIDTH-1:0] terms, input int size);
     logic [WIDTH-1:0] level [17];
     int               count;
 
     for (int i = 0; i < 17; i++) begin
       level[i] = terms[i];
     end
-    count = 17;
+    count = size;
     while (count > 2) begin
       int next;
 
@@ -159,6 +163,31 @@ module crf_idct_row
     return {level[1], level[0]};
   endfunction
 
+  // Sum or difference of two carry-save pairs in two 3:2 levels. A
+  // difference adds the inverted odd pair, and its two increments go into
+  // bit 0 of the two carry vectors, which is otherwise zero.
+  function automatic logic [1:0][WIDTH-1:0] butterfly(input logic [1:0][WIDTH-1:0] even,
+                                                      input logic [1:0][WIDTH-1:0] odd,
+                                                      input logic subtract);
+    logic [WIDTH-1:0] sum;
+    logic [WIDTH-1:0] carry;
+
+    sum = even[0];
+    carry = even[1];
+    for (int i = 0; i < 2; i++) begin
+      logic [WIDTH-1:0] a;
+      logic [WIDTH-1:0] b;
+      logic [WIDTH-1:0] c;
+
+      a = sum;
+      b = carry;
+      c = odd[i] ^ {WIDTH{subtract}};
+      sum = a ^ b ^ c;
+      carry = (((a & b) | (a & c) | (b & c)) << 1) | WIDTH'(subtract);
+    end
+    return {carry, sum};
+  endfunction
+
   // Both stages load at every gated edge. A stage input holds between blocks,
   // so the load in the other stage's cycle writes the value already held.
   logic [63:0] half_info;
@@ -172,7 +201,7 @@ module crf_idct_row
     logic [15:0] c [8];
 
     for (genvar k = 0; k < 8; k++) begin : g_in
-      assign c[k] = in_coef[16*(8*y+k) +: 16];
+      assign c[k] = in_coef[16*(8*y+k) +: 16] + {7'd0, in_coef_carry[8*y+k], 8'd0};
     end
 
     // The even part E[n] takes the even coefficients and the odd part O[n]
@@ -186,12 +215,12 @@ module crf_idct_row
       logic [16:0][WIDTH-1:0]  even_terms;
       logic [16:0][WIDTH-1:0]  odd_terms;
       logic [3:0][WIDTH-1:0]   dc_terms [2];
-      logic [1:0][WIDTH-1:0]   even_pair;
-      logic [1:0][WIDTH-1:0]   odd_pair;
-      logic signed [WIDTH-1:0] even;        // rounding constant included
-      logic signed [WIDTH-1:0] odd;
-      logic signed [WIDTH:0]   front;
-      logic signed [WIDTH:0]   back;
+      logic [1:0][WIDTH-1:0]   even;        // carry-save, rounding constant included
+      logic [1:0][WIDTH-1:0]   odd;         // carry-save
+      logic [1:0][WIDTH-1:0]   front_pair;
+      logic [1:0][WIDTH-1:0]   back_pair;
+      logic signed [WIDTH-1:0] front;
+      logic signed [WIDTH-1:0] back;
 
       // FIRST STAGE: EVEN AND ODD PARTS
       // The basis values of c0 and c4 are powers of two, one copy each.
@@ -208,16 +237,19 @@ module crf_idct_row
       assign odd_terms[11:8] = product_terms(c[5], basis(5, n));
       assign odd_terms[15:12] = product_terms(c[7], basis(7, n));
       assign odd_terms[16] = WIDTH'(ODD_OFFSET);
-      assign even_pair = compress(even_terms);
-      assign odd_pair = compress(odd_terms);
+
+      // Both parts stay in carry-save form, so the first stage has no
+      // carry-propagate adder.
       always_ff @(posedge gated_clk) begin
-        even <= even_pair[0] + even_pair[1];
-        odd <= odd_pair[0] + odd_pair[1];
+        even <= compress(even_terms, 11);
+        odd <= compress(odd_terms, 17);
       end
 
       // SECOND STAGE: BUTTERFLY, ROUND, CLIP
-      assign front = (WIDTH+1)'(even) + (WIDTH+1)'(odd);
-      assign back = (WIDTH+1)'(even) - (WIDTH+1)'(odd);
+      assign front_pair = butterfly(even, odd, 1'b0);
+      assign back_pair = butterfly(even, odd, 1'b1);
+      assign front = front_pair[0] + front_pair[1];
+      assign back = back_pair[0] + back_pair[1];
 
       always_ff @(posedge gated_clk) begin
         out_coef[16*(8*y+n) +: 16] <= clip16(18'(front >>> 7));

@@ -11,6 +11,8 @@ module crf_staging
   input  logic [1:0]              bank_ready,
   output logic                    credit_return,
   output logic                    stage_empty,
+  output logic                    out_valid_next, // a block is read in this cycle
+  output logic [6:0]              out_scale_next, // its scale
   output logic                    out_valid,
   output logic [255:0]            out_word0,
   output logic [255:0]            out_word1
@@ -80,11 +82,21 @@ module crf_staging
     end
   end
 
+  // SCALE FILE
+  // The scale of every block is also kept in flops and given out in the
+  // cycle of the RAM read. The dequantizer registers what it derives from
+  // the scale, so that only the levels arrive late in its cycle.
+  logic [6:0] scale_file [64];
+
   always_ff @(posedge clk) begin
     if (write) begin
       slot_bank[write_slot] <= write_word0[224 + INFO_BANK];
+      scale_file[write_slot] <= write_word0[224 + INFO_SCALE +: 7];
     end
   end
+
+  assign out_valid_next = read;
+  assign out_scale_next = scale_file[read_slot];
 
   // A block written in the cycle before is read within three cycles, so it
   // does not count as waiting.

@@ -164,42 +164,50 @@ module royan_crf
   end
 
   // STAGING
-  logic       stage_valid;
+  logic         stage_valid_next;
+  logic [6:0]   stage_scale_next;
+  logic         stage_valid;
   logic [255:0] stage_word0;
   logic [255:0] stage_word1;
-  logic       stage_empty;
-  logic [1:0] bank_ready;
+  logic         stage_empty;
+  logic [1:0]   bank_ready;
 
   crf_staging u_staging (
-    .clk           (clk),
-    .rst           (back_rst),
-    .lane_done     (lane_done),
-    .lane_slot     (lane_slot),
-    .lane_word0    (lane_word0),
-    .lane_word1    (lane_word1),
-    .bank_ready    (bank_ready),
-    .credit_return (credit_return),
-    .stage_empty   (stage_empty),
-    .out_valid     (stage_valid),
-    .out_word0     (stage_word0),
-    .out_word1     (stage_word1)
+    .clk            (clk),
+    .rst            (back_rst),
+    .lane_done      (lane_done),
+    .lane_slot      (lane_slot),
+    .lane_word0     (lane_word0),
+    .lane_word1     (lane_word1),
+    .bank_ready     (bank_ready),
+    .credit_return  (credit_return),
+    .stage_empty    (stage_empty),
+    .out_valid_next (stage_valid_next),
+    .out_scale_next (stage_scale_next),
+    .out_valid      (stage_valid),
+    .out_word0      (stage_word0),
+    .out_word1      (stage_word1)
   );
 
   // DEQUANTIZER
   logic         dq_valid;
   logic [511:0] dq_coef;
+  logic [31:0]  dq_coef_carry;
   logic [63:0]  dq_info;
 
   crf_dequant u_dequant (
-    .clk       (clk),
-    .rst       (back_rst),
-    .test_en   (scan_en),
-    .in_valid  (stage_valid),
-    .in_word0  (stage_word0),
-    .in_word1  (stage_word1),
-    .out_valid (dq_valid),
-    .out_coef  (dq_coef),
-    .out_info  (dq_info)
+    .clk            (clk),
+    .rst            (back_rst),
+    .test_en        (scan_en),
+    .in_valid_next  (stage_valid_next),
+    .in_scale_next  (stage_scale_next),
+    .in_valid       (stage_valid),
+    .in_word0       (stage_word0),
+    .in_word1       (stage_word1),
+    .out_valid      (dq_valid),
+    .out_coef       (dq_coef),
+    .out_coef_carry (dq_coef_carry),
+    .out_info       (dq_info)
   );
 
   // TRANSFORM
@@ -208,31 +216,34 @@ module royan_crf
   logic [63:0]  row_info;
 
   crf_idct_row u_idct_row (
-    .clk       (clk),
-    .rst       (back_rst),
-    .test_en   (scan_en),
-    .in_valid  (dq_valid),
-    .in_coef   (dq_coef),
-    .in_info   (dq_info),
-    .out_valid (row_valid),
-    .out_coef  (row_coef),
-    .out_info  (row_info)
+    .clk           (clk),
+    .rst           (back_rst),
+    .test_en       (scan_en),
+    .in_valid      (dq_valid),
+    .in_coef       (dq_coef),
+    .in_coef_carry (dq_coef_carry),
+    .in_info       (dq_info),
+    .out_valid     (row_valid),
+    .out_coef      (row_coef),
+    .out_info      (row_info)
   );
 
+  logic         col_valid_next;
   logic         col_valid;
   logic [319:0] col_residual;
   logic [63:0]  col_info;
 
   crf_idct_col u_idct_col (
-    .clk          (clk),
-    .rst          (back_rst),
-    .test_en      (scan_en),
-    .in_valid     (row_valid),
-    .in_coef      (row_coef),
-    .in_info      (row_info),
-    .out_valid    (col_valid),
-    .out_residual (col_residual),
-    .out_info     (col_info)
+    .clk            (clk),
+    .rst            (back_rst),
+    .test_en        (scan_en),
+    .in_valid       (row_valid),
+    .in_coef        (row_coef),
+    .in_info        (row_info),
+    .out_valid_next (col_valid_next),
+    .out_valid      (col_valid),
+    .out_residual   (col_residual),
+    .out_info       (col_info)
   );
 
   // PREDICTOR
@@ -241,15 +252,16 @@ module royan_crf
   logic [63:0]  cfl_info;
 
   crf_cfl u_cfl (
-    .clk         (clk),
-    .rst         (back_rst),
-    .test_en     (scan_en),
-    .in_valid    (col_valid),
-    .in_residual (col_residual),
-    .in_info     (col_info),
-    .out_valid   (cfl_valid),
-    .out_samples (cfl_samples),
-    .out_info    (cfl_info)
+    .clk           (clk),
+    .rst           (back_rst),
+    .test_en       (scan_en),
+    .in_valid_next (col_valid_next),
+    .in_valid      (col_valid),
+    .in_residual   (col_residual),
+    .in_info       (col_info),
+    .out_valid     (cfl_valid),
+    .out_samples   (cfl_samples),
+    .out_info      (cfl_info)
   );
 
   // TILE TO RASTER

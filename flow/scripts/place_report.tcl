@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design $::env(REPORT_DB) 3_place.sdc
 estimate_parasitics -placement
 
 set report_dir $::env(REPORT_DIR)
