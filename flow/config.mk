@@ -39,8 +39,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS ?= 600
 
 # FLOORPLAN
-export DIE_AREA = 0 0 287.28 145.8
-export CORE_AREA = 3.24 3.24 284.04 142.56
+export DIE_AREA = 0 0 291.6 147.96
+export CORE_AREA = 3.24 3.24 288.36 144.72
 export POST_FLOORPLAN_TCL = $(ROYAN_FLOW)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ROYAN_FLOW)/scripts/macros.tcl
 
