@@ -17,19 +17,21 @@ The core is sized from synthesis at 54% starting utilization:
 
    * - item
      - value
-   * - standard cells after synthesis (scan flops swapped in)
-     - @CELL_AREA@ um2
+   * - standard cells after synthesis, four lanes
+     - 14,583 um2
    * - RAMs, 2 x 33.25 x 46.8 + 6 x 16.72 x 42.0
      - 7,326 um2
-   * - core at 54%
-     - @CORE_AREA@ um2
-   * - core, 2:1
-     - @CORE_SIZE@ um
-   * - die (core plus 3.24 um on each side for the endcaps and the pin ring)
-     - @DIE_SIZE@ um
+   * - core needed at 54%
+     - 40,571 um2
+   * - core, 524 rows by 2,640 sites
+     - 285.12 x 141.48 um (40,339 um2, 2.015:1, 54.31%)
+   * - die, 3.24 um (12 rows) around the core
+     - 291.60 x 147.96 um
 
-Every side is a multiple of the placement site (0.054 um) and of the row
-height (0.27 um). The outline is fixed from RTL freeze on.
+The core height is a number of rows that is 4 modulo 8, which puts every RAM
+pin on an M4 track in both orientations. The core width is a multiple of
+0.108 um. The outline is fixed from RTL freeze on. Swapping the flops to scan
+flops and the repairs of placement add about 5% of cell area on top.
 
 Macros
 ------

@@ -1,0 +1,118 @@
+Runs
+====
+
+Every run is at full size (four lanes, eight RAMs). Timing is at the SS
+corner, 943 ps, 28 ps setup uncertainty, 5% derates (10% on the RAMs), with
+ideal clocks and placement parasitics unless a row says otherwise. Hold is
+at the FF corner. Area is standard-cell area without the RAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - S1
+     - synthesis, first RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 109,590
+     - 12,888
+     - 
+   * - P1
+     - detailed placement
+     - -230.5
+     - -159.5
+     - 0 (met)
+     - not routed
+     - not run
+     - 132,693
+     - 15,719
+     - :doc:`p1_first_placement`
+   * - S2
+     - synthesis, ABC target 600 ps, no wires
+     - -31.1
+     - -0.54
+     - 
+     - 
+     - 
+     - 120,834
+     - 14,197
+     - :doc:`s2_abc_target`
+   * - P2
+     - detailed placement of S2
+     - -195.9
+     - -135.8
+     - 
+     - not routed
+     - not run
+     - 
+     - 
+     - :doc:`s2_abc_target`
+   * - P2R
+     - P2 with setup repair on placement parasitics
+     - -95.1
+     - -97.5
+     - 
+     - not routed
+     - not run
+     - 
+     - 
+     - :doc:`s2_abc_target`
+   * - S3
+     - synthesis of ``bc8fb59``, four lanes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 121,748
+     - 14,583
+     - :doc:`p3_placement_after_rtl_fixes`
+   * - S3-5
+     - synthesis of ``bc8fb59`` with ``CRF_LANES=5``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 126,394
+     - 15,134
+     - 
+   * - P3
+     - placement and setup repair of S3, pins west
+     - -4.6
+     - -0.052
+     - 0 (met)
+     - not routed
+     - not run
+     - 120,223
+     - 15,319
+     - :doc:`p3_placement_after_rtl_fixes`
+   * - P4
+     - as P3, staging pins east
+     - -5.8
+     - -0.048
+     - 0 (met)
+     - not routed
+     - not run
+     - 120,974
+     - 15,390
+     - :doc:`p3_placement_after_rtl_fixes`
+
+Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
+planned 50,000. Four lanes come nearest and are kept. Nearly all of the
+difference to the estimate is in the back chain (dequantizer, both transform
+passes and the predictor at 85,352 cells together, the row pass alone 37,870), whose 32-wide
+arithmetic runs on every block in one cycle per stage. The lanes are
+about 4,700 cells each, as planned.
