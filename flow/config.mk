@@ -34,8 +34,9 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # ABC sees neither the RAMs' 240 ps clock-to-output, nor wires, derates and
-# uncertainty, and at the real 943 ps it maps the transform's adders as slow
-# chains. It is given 600 ps instead.
+# uncertainty, so it is given 600 ps. The stock ABC script has no delay-target
+# placeholder, and the dequantizer synthesized alone came out the same at 400,
+# 600 and 900 ps, so this setting is not shown to have any effect.
 export ABC_CLOCK_PERIOD_IN_PS ?= 600
 
 # FLOORPLAN

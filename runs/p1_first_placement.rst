@@ -66,7 +66,8 @@ Diagnosis
 Fixes that followed
 -------------------
 
-- ABC target set to 600 ps (run S2).
+- ABC target set to 600 ps (run S2). It turned out to have no effect on the
+  netlist (see S2); the gain came from the RTL.
 - RTL: the scale of each staged block kept in a side register so that its
   fan-out happens during the RAM access; the row pass keeps its first-stage
   sums in carry-save form; the predictor receives its CfL parameters

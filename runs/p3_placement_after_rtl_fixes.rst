@@ -3,7 +3,7 @@ P3 and P4: placement after the transform fixes
 
 The RTL of commit ``bc8fb59`` (scale kept beside the staging RAM,
 carry-save row stage, CfL parameters decoded a cycle ahead) was synthesized
-with the 600 ps ABC target (121,748 cells, 14,583 um2) and placed on the
+(121,748 cells, 14,583 um2) and placed on the
 outline of run P1 (core 280.80 x 139.32 um, so 56.0% at the start instead
 of 54%). Placement now ends with a setup repair on placement parasitics.
 

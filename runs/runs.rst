@@ -40,7 +40,7 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 15,719
      - :doc:`p1_first_placement`
    * - S2
-     - synthesis, ABC target 600 ps, no wires
+     - synthesis of reworked dequantizer, no wires
      - -31.1
      - -0.54
      - 

@@ -32,11 +32,13 @@ may come from the RTL.
      - -6.8
      - -31.1
 
-The tighter target cost 7% more cells and cleared most of the dequantizer's
-misses, whose final adder ABC had mapped as a carry chain. The row pass did
-not move, because its depth is in the structure (carry-save tree and a
-carry-propagate adder in one stage). The 600 ps target stays in
-``flow/config.mk``.
+The second synthesis came out 7% larger and cleared most of the
+dequantizer's misses. The gain was first put down to the ABC target, but a
+later comparison showed that the target does nothing in this flow: the stock
+ABC script has no delay-target placeholder, and the dequantizer synthesized
+alone gave the same netlist at 400, 600 and 900 ps. The gain therefore comes
+from the reworked dequantizer RTL. The setting stays in ``flow/config.mk``
+with that note, and it has no shown effect.
 
 The same netlist taken through placement (run P2) read -195.9 ps WNS and
 -135.8 ns TNS with placement parasitics, against -22.4 ps without them, so
