@@ -424,6 +424,13 @@ cycles without a write, at most one every third cycle, and only when the
 block's bank holds no undrained earlier segment. 64 slots hold about 21 areas
 of output back-pressure before the input stalls.
 
+Each block's quantizer scale is also kept in a 64-entry flop file beside the
+RAMs, and a register holds the scale of the slot at the read pointer. The
+dequantizer takes the scale from that register in the cycle of the RAM read,
+so only the levels come from the RAM's output. A write to the slot at the
+read pointer loads the register too, because that block can be read in the
+next cycle.
+
 Dequantizer, transform and predictor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

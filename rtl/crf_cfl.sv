@@ -38,11 +38,10 @@ module crf_cfl
   assign cr_offset = in_info[INFO_CR_OFFSET +: 4];
 
   // AREA STATE PIPELINE
-  // The mean is formed in the cycle after the luma bottom block. The column
-  // pass holds the info of a block one cycle before the block itself, so the
-  // CbCr correction is formed in that cycle and only the residual is added
-  // with the block. Staging places the CbCr block at least three cycles after
-  // the luma bottom block, so the mean is ready by then.
+  // The mean is formed in the cycle after the luma bottom block. The CbCr
+  // correction is formed in the cycle before the CbCr block, when the column
+  // pass already holds its info, so only the residual is added with the
+  // block. Staging keeps blocks three cycles apart, so the mean is ready.
   logic       mean_load;
   logic       prepare;
   logic [1:0] next_kind;

@@ -12,11 +12,11 @@ module crf_dequant
   input  logic [255:0] in_word1,
   output logic         out_valid,
   output logic [511:0] out_coef,
-  output logic [31:0]  out_coef_carry,    // carry into bit 8 of each coefficient, not yet added
+  output logic [31:0]  out_coef_carry,    // carry into bit 10 of each coefficient, not yet added
   output logic [63:0]  out_info
 );
 
-  localparam int GROUPS = 8;              // copies of the scale operands
+  localparam int GROUPS = 8;              // copies of the Booth digits
 
   // Smallest level magnitude whose product with scale reaches bound, or
   // 8193, which no level reaches.
@@ -77,13 +77,9 @@ module crf_dequant
   );
 
   // SCALE OPERANDS
-  // The scale is recoded into four radix-4 Booth digits from -2 to 2, and
-  // the clip limits are looked up from it. Both are registered in the cycle
-  // of the staging read, so they fan out to all 32 products during the RAM
-  // access and only the levels are late. A coefficient saturates high when
-  // level * scale + 2 reaches 2^17 and low when it falls below -2^17, so a
-  // comparison of the level with the limits decides the clip in parallel
-  // with the product.
+  // The Booth digits (-2 to 2) and the clip limits depend on the scale alone.
+  // They are registered in the cycle of the staging read, so that only the
+  // levels arrive late in the RAM cycle.
   logic [8:0]  scale_bits;
   logic [3:0]  plus_one_next;
   logic [3:0]  minus_one_next;
@@ -115,16 +111,22 @@ module crf_dequant
   assign high_limit_next = HIGH_LIMITS[in_scale_next];
   assign low_limit_next = LOW_LIMITS[in_scale_next];
 
-  // Each group of four coefficients has its own copy of the operands, which
+  logic [14:0] high_limit;
+  logic [14:0] low_limit;
+
+  always_ff @(posedge scale_clk) begin
+    high_limit <= high_limit_next;
+    low_limit <= low_limit_next;
+  end
+
+  // Each group of four coefficients has its own copy of the digits, which
   // bounds the fan-out of every register. The keep attribute stops synthesis
   // from merging the copies.
-  logic [GROUPS-1:0][3:0]  plus_one;
-  logic [GROUPS-1:0][3:0]  minus_one;
-  logic [GROUPS-1:0][3:0]  plus_two;
-  logic [GROUPS-1:0][3:0]  minus_two;
-  logic [GROUPS-1:0][2:0]  negative;
-  logic [GROUPS-1:0][14:0] high_limit;
-  logic [GROUPS-1:0][14:0] low_limit;
+  logic [GROUPS-1:0][3:0] plus_one;
+  logic [GROUPS-1:0][3:0] minus_one;
+  logic [GROUPS-1:0][3:0] plus_two;
+  logic [GROUPS-1:0][3:0] minus_two;
+  logic [GROUPS-1:0][2:0] negative;
 
   (* keep *)
   always_ff @(posedge scale_clk) begin
@@ -134,18 +136,14 @@ module crf_dequant
       plus_two[g] <= plus_two_next;
       minus_two[g] <= minus_two_next;
       negative[g] <= negative_next;
-      high_limit[g] <= high_limit_next;
-      low_limit[g] <= low_limit_next;
     end
   end
 
   // MULTIPLY, ROUND, CLIP
-  // Only bits 17 to 2 of the product are kept. The sign extensions and bias
-  // of the four partial products, the rounding, the increments of the
-  // negative digits and the carry out of bits 1 and 0 are folded into free
-  // bit positions, so the sum has four rows. After the 3:2 levels, the two
-  // bytes are added separately and the carry between them is added in the
-  // row pass, which keeps the carry chain in this cycle to eight bits.
+  // Only bits 17 to 2 of the product are kept. Sign extensions, bias,
+  // rounding and the carry out of bits 1 and 0 sit in free bit positions, so
+  // the sum has four rows. The carry from bit 9 into bit 10 is left to the
+  // row pass, which keeps the carry chain in this cycle to ten bits.
   logic [511:0] coef;
   logic [31:0]  coef_carry;
 
@@ -160,8 +158,8 @@ module crf_dequant
     logic [3:0][15:0] rows;
     logic [15:0]      sum;
     logic [15:0]      carry;
-    logic [8:0]       low_byte;
-    logic [7:0]       high_byte;
+    logic [10:0]      low_part;
+    logic [5:0]       high_part;
     logic             clip_high;
     logic             clip_low;
 
@@ -191,12 +189,15 @@ module crf_dequant
 
     assign {carry, sum} = compress(rows);
 
-    assign clip_high = $signed(single) >= $signed(high_limit[GROUP]);
-    assign clip_low = $signed(single) <= $signed(low_limit[GROUP]);
-    assign low_byte = 9'(sum[7:0]) + 9'(carry[7:0]);
-    assign high_byte = sum[15:8] + carry[15:8];
-    assign coef[16*i +: 16] = clip_high ? 16'h7fff : clip_low ? 16'h8000 : {high_byte, low_byte[7:0]};
-    assign coef_carry[i] = low_byte[8] && !clip_high && !clip_low;
+    // Saturation is decided from the level alone, against limits for
+    // level * scale + 2 reaching 2^17 or falling below -2^17.
+    assign clip_high = $signed(single) >= $signed(high_limit);
+    assign clip_low = $signed(single) <= $signed(low_limit);
+
+    assign low_part = 11'(sum[9:0]) + 11'(carry[9:0]);
+    assign high_part = sum[15:10] + carry[15:10];
+    assign coef[16*i +: 16] = clip_high ? 16'h7fff : clip_low ? 16'h8000 : {high_part, low_part[9:0]};
+    assign coef_carry[i] = low_part[10] && !clip_high && !clip_low;
   end
 
   // OUTPUT REGISTERS

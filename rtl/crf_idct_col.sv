@@ -6,7 +6,7 @@ module crf_idct_col
   input  logic         rst,
   input  logic         test_en,
   input  logic         in_valid,
-  input  logic [511:0] in_coef,
+  input  logic [255:0] in_coef,           // columns 0 to 3, then 7 to 4 in the next cycle
   input  logic [63:0]  in_info,
   output logic         out_valid_next,    // out_info already holds the next block
   output logic         out_valid,
@@ -25,8 +25,8 @@ module crf_idct_col
     end
   endfunction
 
-  // HALF SELECT
-  // Columns 0 to 3 are formed in the first cycle, columns 4 to 7 in the second.
+  // VALID PIPELINE
+  // Columns 0 to 3 are formed in the first cycle, columns 7 to 4 in the second.
   logic second_half;
 
   always_ff @(posedge clk) begin
@@ -40,19 +40,6 @@ module crf_idct_col
   end
 
   assign out_valid_next = second_half;
-
-  // Each column input has its own copy of the half select, which bounds its
-  // fan-out. The keep attribute stops synthesis from merging the copies.
-  logic [3:0][3:0] select_half;           // unit, row
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      select_half <= '0;
-    end else begin
-      select_half <= {16{in_valid}};
-    end
-  end
 
   // CLOCK GATE
   logic gated_clk;
@@ -167,7 +154,7 @@ module crf_idct_col
     logic [15:0] e [4];
 
     for (genvar k = 0; k < 4; k++) begin : g_in
-      assign e[k] = select_half[u][k] ? in_coef[16*(8*k+u+4) +: 16] : in_coef[16*(8*k+u) +: 16];
+      assign e[k] = in_coef[16*(4*k+u) +: 16];
     end
 
     for (genvar m = 0; m < 4; m++) begin : g_out
@@ -212,9 +199,12 @@ module crf_idct_col
     out_info <= in_info;
   end
 
+  // Unit u forms column u in the first cycle and column 7 - u in the second.
   for (genvar m = 0; m < 4; m++) begin : g_line
-    assign out_residual[10*(8*m) +: 40] = left[10*(4*m) +: 40];
-    assign out_residual[10*(8*m+4) +: 40] = right[10*(4*m) +: 40];
+    for (genvar u = 0; u < 4; u++) begin : g_sample
+      assign out_residual[10*(8*m+u) +: 10] = left[10*(4*m+u) +: 10];
+      assign out_residual[10*(8*m+7-u) +: 10] = right[10*(4*m+u) +: 10];
+    end
   end
 
   // CHECKS

@@ -7,10 +7,10 @@ module crf_idct_row
   input  logic         test_en,
   input  logic         in_valid,
   input  logic [511:0] in_coef,
-  input  logic [31:0]  in_coef_carry,     // carry into bit 8 of each coefficient, not yet added
+  input  logic [31:0]  in_coef_carry,     // carry into bit 10 of each coefficient, not yet added
   input  logic [63:0]  in_info,
   output logic         out_valid,
-  output logic [511:0] out_coef,
+  output logic [255:0] out_coef,          // columns 0 to 3, then 7 to 4 in the next cycle
   output logic [63:0]  out_info
 );
 
@@ -43,7 +43,7 @@ module crf_idct_row
 
   crf_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (in_valid | half_valid | rst),
+    .enable    (in_valid | half_valid | out_valid | rst),
     .test_en   (test_en),
     .gated_clk (gated_clk)
   );
@@ -163,9 +163,9 @@ module crf_idct_row
     return {level[1], level[0]};
   endfunction
 
-  // Sum or difference of two carry-save pairs in two 3:2 levels. A
-  // difference adds the inverted odd pair, and its two increments go into
-  // bit 0 of the two carry vectors, which is otherwise zero.
+  // Sum of two carry-save pairs in two 3:2 levels. For a difference the odd
+  // pair comes in inverted, and the two increments go into bit 0 of the two
+  // carry vectors, which is otherwise zero.
   function automatic logic [1:0][WIDTH-1:0] butterfly(input logic [1:0][WIDTH-1:0] even,
                                                       input logic [1:0][WIDTH-1:0] odd,
                                                       input logic subtract);
@@ -181,15 +181,16 @@ module crf_idct_row
 
       a = sum;
       b = carry;
-      c = odd[i] ^ {WIDTH{subtract}};
+      c = odd[i];
       sum = a ^ b ^ c;
       carry = (((a & b) | (a & c) | (b & c)) << 1) | WIDTH'(subtract);
     end
     return {carry, sum};
   endfunction
 
-  // Both stages load at every gated edge. A stage input holds between blocks,
-  // so the load in the other stage's cycle writes the value already held.
+  // Both stages load at every gated edge, three per block. A stage input
+  // holds between blocks, so a load outside its own cycle writes the value
+  // already held.
   logic [63:0] half_info;
 
   always_ff @(posedge gated_clk) begin
@@ -201,11 +202,12 @@ module crf_idct_row
     logic [15:0] c [8];
 
     for (genvar k = 0; k < 8; k++) begin : g_in
-      assign c[k] = in_coef[16*(8*y+k) +: 16] + {7'd0, in_coef_carry[8*y+k], 8'd0};
+      assign c[k] = in_coef[16*(8*y+k) +: 16] + {5'd0, in_coef_carry[8*y+k], 10'd0};
     end
 
     // The even part E[n] takes the even coefficients and the odd part O[n]
-    // the odd ones. Sample n is E + O and sample 7 - n is E - O.
+    // the odd ones. Sample n is E + O and leaves in the first output cycle,
+    // sample 7 - n is E - O and leaves in the second, from the same adder.
     for (genvar n = 0; n < 4; n++) begin : g_part
       localparam int EVEN_OFFSET = product_offset(basis(0, n)) + product_offset(basis(2, n))
                                  + product_offset(basis(4, n)) + product_offset(basis(6, n)) + 64;
@@ -217,10 +219,10 @@ module crf_idct_row
       logic [3:0][WIDTH-1:0]   dc_terms [2];
       logic [1:0][WIDTH-1:0]   even;        // carry-save, rounding constant included
       logic [1:0][WIDTH-1:0]   odd;         // carry-save
-      logic [1:0][WIDTH-1:0]   front_pair;
-      logic [1:0][WIDTH-1:0]   back_pair;
-      logic signed [WIDTH-1:0] front;
-      logic signed [WIDTH-1:0] back;
+      logic [1:0][WIDTH-1:0]   pair;
+      logic [13:0]             low_sum;
+      logic [11:0]             high_sum;
+      logic [WIDTH-1:0]        sample;
 
       // FIRST STAGE: EVEN AND ODD PARTS
       // The basis values of c0 and c4 are powers of two, one copy each.
@@ -239,21 +241,23 @@ module crf_idct_row
       assign odd_terms[16] = WIDTH'(ODD_OFFSET);
 
       // Both parts stay in carry-save form, so the first stage has no
-      // carry-propagate adder.
+      // carry-propagate adder. The odd pair is loaded a second time, inverted,
+      // for E - O.
       always_ff @(posedge gated_clk) begin
         even <= compress(even_terms, 11);
-        odd <= compress(odd_terms, 17);
+        odd <= compress(odd_terms, 17) ^ {2 * WIDTH{half_valid}};
       end
 
       // SECOND STAGE: BUTTERFLY, ROUND, CLIP
-      assign front_pair = butterfly(even, odd, 1'b0);
-      assign back_pair = butterfly(even, odd, 1'b1);
-      assign front = front_pair[0] + front_pair[1];
-      assign back = back_pair[0] + back_pair[1];
+      // The upper half is added in parallel with the lower and then selected
+      // by the carry between them.
+      assign pair = butterfly(even, odd, out_valid);
+      assign low_sum = 14'(pair[0][12:0]) + 14'(pair[1][12:0]);
+      assign high_sum = pair[0][24:13] + pair[1][24:13];
+      assign sample = {low_sum[13] ? high_sum + 12'd1 : high_sum, low_sum[12:0]};
 
       always_ff @(posedge gated_clk) begin
-        out_coef[16*(8*y+n) +: 16] <= clip16(18'(front >>> 7));
-        out_coef[16*(8*y+7-n) +: 16] <= clip16(18'(back >>> 7));
+        out_coef[16*(4*y+n) +: 16] <= clip16(18'($signed(sample) >>> 7));
       end
     end
   end

@@ -83,20 +83,30 @@ module crf_staging
   end
 
   // SCALE FILE
-  // The scale of every block is also kept in flops and given out in the
-  // cycle of the RAM read. The dequantizer registers what it derives from
-  // the scale, so that only the levels arrive late in its cycle.
+  // The scale of every block is also kept in flops, and a register holds the
+  // scale of the slot at the read pointer, so that the dequantizer gets it
+  // from a flop. A write to that slot also loads the register, because the
+  // block can be read in the next cycle.
   logic [6:0] scale_file [64];
+  logic [6:0] write_scale;
+  logic [6:0] head_scale;
+
+  assign write_scale = write_word0[224 + INFO_SCALE +: 7];
 
   always_ff @(posedge clk) begin
     if (write) begin
       slot_bank[write_slot] <= write_word0[224 + INFO_BANK];
-      scale_file[write_slot] <= write_word0[224 + INFO_SCALE +: 7];
+      scale_file[write_slot] <= write_scale;
+    end
+    if (write && write_slot == read_slot) begin
+      head_scale <= write_scale;
+    end else if (read) begin
+      head_scale <= scale_file[read_slot + 6'd1];
     end
   end
 
   assign out_valid_next = read;
-  assign out_scale_next = scale_file[read_slot];
+  assign out_scale_next = head_scale;
 
   // A block written in the cycle before is read within three cycles, so it
   // does not count as waiting.
@@ -134,6 +144,8 @@ module crf_staging
         else $error("staging: read and write in one cycle");
       assert (!(write && slot_full[write_slot]))
         else $error("staging: slot %0d written while full", write_slot);
+      assert (!read || head_scale == scale_file[read_slot])
+        else $error("staging: scale register out of step with slot %0d", read_slot);
     end
   end
 

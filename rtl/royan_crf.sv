@@ -212,7 +212,7 @@ module royan_crf
 
   // TRANSFORM
   logic         row_valid;
-  logic [511:0] row_coef;
+  logic [255:0] row_coef;
   logic [63:0]  row_info;
 
   crf_idct_row u_idct_row (
