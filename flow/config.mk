@@ -40,8 +40,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS ?= 600
 
 # FLOORPLAN
-export DIE_AREA = 0 0 291.6 147.96
-export CORE_AREA = 3.24 3.24 288.36 144.72
+export DIE_AREA = 0 0 288.144 147.96
+export CORE_AREA = 3.24 3.24 284.904 144.72
 export POST_FLOORPLAN_TCL = $(ROYAN_FLOW)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ROYAN_FLOW)/scripts/macros.tcl
 
@@ -64,12 +64,30 @@ export GPL_TIMING_DRIVEN = 1
 export DETAIL_PLACEMENT_ARGS = -max_displacement {50 50}
 export POST_GLOBAL_PLACE_TCL = $(ROYAN_FLOW)/scripts/scan_stitch.tcl
 
+# CLOCK TREE
+# The RAM clock pins are taken off the clock net before the tree and hung
+# on its leaves after it. Timing is repaired after the tree with the port
+# budgets read again, so the stock repair inside the tree step is skipped.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(ROYAN_FLOW)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(ROYAN_FLOW)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ROYAN_SDC = $(ROYAN_FLOW)/constraints/func.sdc
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = $(ROYAN_FLOW)/scripts/route_layers.tcl
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 10
+
+# FINAL REPORT
+# Static IR drop is judged by the sign-off command with the chip's feed
+# points. The flow's own analysis feeds every top strap, so it is skipped.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 
 # RUN
 export WORK_HOME ?= $(ROYAN_ROOT)/build/flow

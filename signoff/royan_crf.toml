@@ -1,4 +1,4 @@
-include = "signoff/royan_crf.limits.toml"
+include = ["signoff/royan_crf.limits.toml", "signoff/royan_crf.sources.toml"]
 design = "design.json"
 patience = 4
 
