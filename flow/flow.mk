@@ -15,7 +15,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 .PHONY: flow-synth flow-floorplan flow-place flow-ci flow-place-report \
-  check-floorplan check-floorplan-selftest
+  flow-cts flow-grt flow-route flow-final check-floorplan check-floorplan-selftest
 
 flow-synth:
 	$(ORFS) synth
@@ -29,6 +29,20 @@ FLOW_PLACED_REPAIRED = 3_6_place_repair_timing.odb
 
 flow-place: flow-floorplan
 	$(ORFS) place place_repair_timing
+
+# The tree is built on the detailed placement, and its own step repairs
+# setup and hold with the built clocks.
+flow-cts: flow-floorplan
+	$(ORFS) cts
+
+flow-grt: flow-cts
+	$(ORFS) grt
+
+flow-route: flow-grt
+	$(ORFS) route
+
+flow-final: flow-route
+	$(ORFS) finish
 
 # CI stops after global placement, which already carries the scan chains.
 # It places without timing, because it checks the constraints, macros,
@@ -66,3 +80,70 @@ check-floorplan-selftest:
 	fi
 	grep -x 'FAIL s_axis_\* on the west edge, horizontal layers: .*s_axis_tdata\[0\] (east.*' \
 	  $(FLOW_WORK)/selftest/check.log
+
+# OWN CHECKS ON THE FINAL DATABASE
+# Targets of the specification that the sign-off command does not measure.
+# Each timing session loads one corner, with the sign-off's case analysis.
+OWN_CHECKS = $(CURDIR)/build/own-checks
+OWN_ODB ?= $(FLOW_RESULTS)/6_final.odb
+OWN_TIMING = SIGNOFF_MODE=1 $(ORFS) run
+
+.PHONY: check-vt-mix check-vt-mix-selftest report-clock-tree report-clock-tree-selftest \
+  report-lane-loops report-lane-loops-selftest own-checks own-checks-selftest
+
+check-vt-mix:
+	mkdir -p $(OWN_CHECKS)
+	set -o pipefail; VT_ODB=$(OWN_ODB) openroad -no_init -no_splash -exit scripts/check_vt_mix.tcl \
+	  | tee $(OWN_CHECKS)/vt_mix.rpt
+
+# The check must fail once every cell is swapped to its SLVT twin.
+check-vt-mix-selftest:
+	mkdir -p $(OWN_CHECKS)/selftest
+	SWAP_IN=$(OWN_ODB) SWAP_OUT=$(OWN_CHECKS)/selftest/all_slvt.odb \
+	  openroad -no_init -no_splash -exit scripts/swap_to_slvt.tcl
+	if VT_ODB=$(OWN_CHECKS)/selftest/all_slvt.odb openroad -no_init -no_splash -exit \
+	    scripts/check_vt_mix.tcl > $(OWN_CHECKS)/selftest/vt_mix.log; then \
+	  echo "check_vt_mix passed a design of SLVT cells only"; exit 1; \
+	fi
+	grep -x 'FAIL SLVT share 100.0% of [0-9]* cells, limit 25%' $(OWN_CHECKS)/selftest/vt_mix.log
+
+# Both corners are reported before the verdict.
+report-clock-tree:
+	status=0; \
+	for corner in slow fast; do \
+	  $(OWN_TIMING) RUN_SCRIPT=$(CURDIR)/scripts/report_clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_$$corner \
+	    CORNERS=$$corner TIMING_ODB=$(OWN_ODB) OWN_CHECKS=$(OWN_CHECKS) || status=1; \
+	done; \
+	exit $$status
+
+# The placed database has no clock tree, and the report must fail on it.
+report-clock-tree-selftest:
+	mkdir -p $(OWN_CHECKS)/selftest
+	if $(OWN_TIMING) RUN_SCRIPT=$(CURDIR)/scripts/report_clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_selftest \
+	    CORNERS=slow TIMING_ODB=$(FLOW_PLACED_ODB) OWN_CHECKS=$(OWN_CHECKS)/selftest \
+	    > $(OWN_CHECKS)/selftest/clock_tree.log; then \
+	  echo "report_clock_tree passed a database without a clock tree"; exit 1; \
+	fi
+	grep -x 'FAIL clk at slow: no clock tree, [0-9]* clock pins hang on the clk port net' \
+	  $(OWN_CHECKS)/selftest/clock_tree.log
+
+report-lane-loops:
+	$(OWN_TIMING) RUN_SCRIPT=$(CURDIR)/scripts/report_lane_loops.tcl RUN_LOG_NAME_STEM=lane_loops \
+	  CORNERS=slow TIMING_ODB=$(OWN_ODB) OWN_CHECKS=$(OWN_CHECKS)
+
+# A clock with 900 ps of setup uncertainty leaves no lane loop with
+# positive slack, and the report must fail for that reason.
+report-lane-loops-selftest:
+	mkdir -p $(OWN_CHECKS)/selftest
+	printf 'source %s\nset_clock_uncertainty -setup 900 [get_clocks clk]\n' \
+	  $(CURDIR)/flow/constraints/func.sdc > $(OWN_CHECKS)/selftest/late_clock.sdc
+	if $(OWN_TIMING) RUN_SCRIPT=$(CURDIR)/scripts/report_lane_loops.tcl RUN_LOG_NAME_STEM=lane_loops_selftest \
+	    CORNERS=slow TIMING_ODB=$(OWN_ODB) SDC_FILE=$(OWN_CHECKS)/selftest/late_clock.sdc \
+	    OWN_CHECKS=$(OWN_CHECKS)/selftest > $(OWN_CHECKS)/selftest/lane_loops.log; then \
+	  echo "report_lane_loops passed a clock with 900 ps of uncertainty"; exit 1; \
+	fi
+	grep -x 'FAIL lane 0 loop slack -[0-9.]* ps' $(OWN_CHECKS)/selftest/lane_loops.log
+
+own-checks: check-vt-mix report-clock-tree report-lane-loops
+
+own-checks-selftest: check-vt-mix-selftest report-clock-tree-selftest report-lane-loops-selftest
