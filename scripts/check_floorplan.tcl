@@ -106,7 +106,8 @@ foreach inst [$synth_block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-report [expr {abs($utilization - 54.0) <= 1.0}] "utilization at floorplan 54% within 1 point" \
+report [expr {abs($utilization - 54.0) <= 1.0}] \
+  [format "utilization at floorplan %.2f%%, 54%% within 1 point" $utilization] \
   [format "(%.0f um2 of cells + %.0f um2 of RAMs) / %.0f um2 = %.2f%%" \
     $cell_area $macro_area [expr {$core_width * $core_height}] $utilization]
 

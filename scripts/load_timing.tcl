@@ -1,0 +1,64 @@
+if {![info exists ::env(TIMING_ODB)] || ![file readable $::env(TIMING_ODB)]} {
+  puts "FAIL timing session: set TIMING_ODB to a readable database"
+  exit 1
+}
+if {[llength $::env(CORNERS)] != 1} {
+  puts "FAIL timing session: one corner per session, CORNERS is '$::env(CORNERS)'"
+  exit 1
+}
+
+# LIBRARIES AND DATABASE
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set corner $::env(CORNERS)
+read_db $::env(TIMING_ODB)
+set block [ord::get_db_block]
+
+# CLOCK TREE
+# Without a tree every sink hangs on the clk port net, and a propagated
+# clock would time that one net only.
+set port_sinks 0
+set clock_net [[$block findBTerm clk] getNet]
+foreach pin [get_pins -of_objects [get_nets [$clock_net getName]]] {
+  if {[get_property $pin direction] ne "input"} continue
+  set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+  if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+    incr port_sinks
+  }
+}
+set clock_tree [expr {$port_sinks == 0}]
+
+# CONSTRAINTS
+# Neither report times a port, so the port budgets stay on the ideal clock
+# edge. The SDC is read before the parasitics because port loads set after
+# a SPEF are not timed until it is read again.
+read_sdc $::env(SDC_FILE)
+if {$clock_tree} {
+  set_propagated_clock [all_clocks]
+}
+
+# PARASITICS
+# The flow writes its SPEF beside the final database. A routed database
+# without a current SPEF is extracted with the kit's rules, and a placed
+# one is estimated from placement.
+set spef [file rootname $::env(TIMING_ODB)].spef
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {[file readable $spef] && [file mtime $spef] >= [file mtime $::env(TIMING_ODB)]} {
+  read_spef $spef
+  set parasitics "SPEF [file tail $spef]"
+} elseif {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set parasitics "extracted with [file tail $::env(RCX_RULES)]"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimate, no routing"
+}
