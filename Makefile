@@ -21,7 +21,7 @@ test ci:
 	$(MAKE) -j2 function-checks flow-checks
 
 .PHONY: function-checks flow-checks
-function-checks: function bench-lanes5
+function-checks: function bench-lanes5 reset-x reset-x-selftest
 
 flow-checks:
 	$(MAKE) $(CI_FLOW) flow-ci
@@ -39,7 +39,7 @@ cases-check:
 
 # FUNCTION
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/function
 
 # The sign-off bench runs with the planned four lanes; this repeats the
 # throughput and latency runs with five.
@@ -59,7 +59,7 @@ bench-lanes5:
 # suffix under build/, and on plain models of the scan flop and clock gate.
 SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 SCAN_WORK ?= build/scan-sim
-SCAN_SELFTEST = build/scan-sim-selftest
+SCAN_SELFTEST = build/scan-sim/selftest
 STDCELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 scan-sim:
@@ -94,10 +94,11 @@ scan-sim-selftest:
 	grep -x 'SCAN SIM FAIL: 1 of 8 chains' $(SCAN_SELFTEST)/enable.log
 
 # FOUR-STATE RESET
-# Icarus reads a copy of the RTL in which the constructs it rejects are
-# rewritten; scripts/sim/icarus_rtl.py lists them.
+# Icarus reads a copy of the RTL with the constructs that it rejects
+# rewritten, as listed in scripts/sim/icarus_rtl.py. An assertion that fires
+# also fails the check.
 RESET_WORK ?= build/reset-x
-RESET_SELFTEST = build/reset-x-selftest
+RESET_SELFTEST = build/reset-x/selftest
 
 reset-x:
 	$(PYTHON) scripts/sim/icarus_rtl.py design.json $(RESET_WORK)/rtl
@@ -109,7 +110,8 @@ reset-x-sim:
 	  || { grep -v 'sorry: constant selects' $(RESET_WORK)/build.log; echo "RESET X FAIL: the RTL does not build"; exit 1; }
 	timeout 300 vvp -n $(RESET_WORK)/reset_x.vvp > $(RESET_WORK)/reset_x.log 2>&1; \
 	  grep -v '\$$finish called' $(RESET_WORK)/reset_x.log; \
-	  grep -v '\$$finish called' $(RESET_WORK)/reset_x.log | tail -1 | grep -qx 'RESET X PASS'
+	  grep -v '\$$finish called' $(RESET_WORK)/reset_x.log | tail -1 | grep -qx 'RESET X PASS' \
+	  && ! grep -q '^ERROR' $(RESET_WORK)/reset_x.log
 
 # The check must fail, naming m_axis_tvalid from the first checked cycle on,
 # once the reset of the output queue's valid bits is removed.
@@ -125,8 +127,17 @@ reset-x-selftest:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_ODB) -j 4 --out build/signoff/early
 
+# The own checks run beside the sign-off command, and a failure of one does
+# not stop the others.
+OWN_SIGNOFF_CHECKS = check-floorplan reset-x scan-sim check-vt-mix report-clock-tree report-lane-loops
+
 signoff: flow-final
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	for check in $(OWN_SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL own check $$check"; status=1; }; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	exit $$status
 
 # IR FEED POINTS
 # The sign-off feeds each rail where the chip's M8 straps cross the block's

@@ -133,24 +133,28 @@ cycles apart, and no lane is loaded while busy.
 Mutants
 -------
 
-The sign-off mutant check runs on every landing. Two mutants survive the
-current bench (run ``function`` on the transform timing changes):
+The sign-off mutant check runs on every landing, and its draw follows the
+RTL. Four mutants survive the bench on the RTL with the output queue's reset
+fix (run F5 in the run table):
 
 - The predictor's clip with its lower bound changed from ``value < 0`` to
   ``value < 1``. A value of exactly 0 then takes the clip branch and returns
-  0, which is what the unclipped branch returns, so the mutant is equivalent
-  and no test can catch it.
+  0, which is what the unclipped branch returns, so the mutant is equivalent.
+- The predictor's ``mean`` register loaded in every cycle of its clock gate
+  instead of only after a bottom luma block. The gate opens for the bottom
+  luma block and for the chroma block that follows it, and no luma block
+  comes between the two, so ``total`` and therefore ``mean`` are the same at
+  both loads. We know of no port-visible effect.
+- The column pass's clock-gate enable with ``rst`` inverted. The gate then
+  runs in every cycle outside reset. The registers behind it have no reset,
+  and the predictor reads them only after both versions have clocked them
+  alike, so only power changes.
 - The raster's ``width_known`` flag no longer cleared at the end of a drain.
   It only feeds the rule that decides when a terminating beat may be taken,
   and the width it keeps belongs to the bank's earlier segment. The
   specification leaves the acceptance cycle of that beat open, and the bench
   sees no change in data or latency. We have not shown that no width
   sequence can make it visible at the ports.
-
-On the earlier RTL (commit 0b094e9) the survivors were the same
-``width_known`` flag held at 1, and the column pass's clock-gate enable with
-``rst`` inverted, which only changes power. The mutant draw follows the RTL,
-so the second of those is not drawn now.
 
 A third survivor, the lost reset of the raster's drained-beat count, is
 caught since ``reset_c`` follows its W = 256 segment with a W = 8 segment

@@ -68,18 +68,24 @@ module crf_output
 
   // QUEUE
   // The valid bits take the reset one cycle ahead of the units, so the stream
-  // shows no beat while the raster is in reset.
+  // shows no beat while the raster is in reset. They stay in reset as long as
+  // the units do, because the raster's beat_valid is unknown until then.
   always_ff @(posedge clk) begin
-    if (port_rst) begin
+    if (port_rst || rst) begin
       valid <= '0;
     end else begin
       valid <= pop ? valid_if_pop : valid_if_hold;
     end
   end
 
+  // The head's last and user bits are reset too, so that no control output
+  // of the stream is unknown before the first beat.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       entry[i] <= pop ? entry_if_pop[i] : entry_if_hold[i];
+    end
+    if (port_rst || rst) begin
+      entry[0][WIDTH-1 -: 14] <= '0;
     end
   end
 

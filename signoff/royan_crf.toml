@@ -2,10 +2,14 @@ include = ["signoff/royan_crf.limits.toml", "signoff/royan_crf.sources.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"                    # the flow's work folder
+final = "6_final"                      # the database and GDS that are signed off
+
 [files]
-synth = "build/flow/results/asap7/royan_crf/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/royan_crf/base/6_final.odb"
-gds = "build/flow/results/asap7/royan_crf/base/6_final.gds"
+synth = "$flow/results/asap7/royan_crf/base/1_2_yosys.v"
+odb = "$flow/results/asap7/royan_crf/base/$final.odb"
+gds = "$flow/results/asap7/royan_crf/base/$final.gds"
 
 # MODES
 [[mode]]
