@@ -111,14 +111,28 @@ Clocks
 
 There is one clock, ``clk``, entering at the south edge. Each lane, the
 transform, the predictor and the raster logic have their own clock gate
-(``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``). The clock tree is built
-after placement. The plan for it is:
+(``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``). The tree is built after
+detailed placement by the flow's tree builder with these choices
+(``flow/scripts/cts_pre.tcl`` and ``cts_post.tcl``):
 
-- one tree from the south pin, with LVT buffers and the clock wires
-  estimated on M5, where the resistance is lowest of the lower layers
-- the RAM clock pins taken off the tree builder's macro tree and hung on the
-  register tree, so that RAMs and flops see the same insertion delay
-- hold repaired at the FF corner with a margin, in both modes
+- ``BUFx12_ASAP7_75t_L`` only, so the tree is LVT and every stage has the
+  same drive.
+- Clock wires estimated on M5 (19 ohm/um) instead of the platform's clock
+  average (51 ohm/um), and routed on M4 to M7.
+- The RAM clock pins are taken off the clock net before the tree is built,
+  because the builder would otherwise put them on a macro tree of their own
+  that is clocked well before the registers. After the tree each RAM gets
+  its own ``BUFx12`` beside its clock pin, driven from the tree net above the
+  leaf of the nearest register that is not behind a clock gate. The RAM is
+  then clocked in every cycle, like a leaf of the register tree.
+- The constraints are read again once the tree exists, so that port budgets
+  count from the registers' mean clock arrival, and setup and hold are
+  repaired with the built clocks at the SS and FF corners, hold with a
+  10 ps margin.
+
+The clock gates sit above their own subtrees, so a gate's clock pin is
+earlier than the registers by the depth of its subtree. Its enable path
+loses that time, which repair covers.
 
 Timing modes
 ------------

@@ -15,7 +15,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 .PHONY: flow-synth flow-floorplan flow-place flow-ci flow-place-report \
-  flow-cts flow-grt flow-route flow-final check-floorplan check-floorplan-selftest
+  flow-cts flow-grt flow-route flow-final handoff check-floorplan check-floorplan-selftest
 
 flow-synth:
 	$(ORFS) synth
@@ -43,6 +43,21 @@ flow-route: flow-grt
 
 flow-final: flow-route
 	$(ORFS) finish
+
+# HAND-OFF VIEWS
+# Each timing model is written in a session with one corner loaded, because
+# with both loaded the fast model takes the slow clock-to-output.
+HANDOFF = $(CURDIR)/build/handoff
+HANDOFF_VIEWS = 6_final.gds 6_final.v 6_final.sdc 6_final.spef \
+  royan_crf.lef royan_crf_slow.lib royan_crf_fast.lib
+
+handoff: flow-final
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	done
+	mkdir -p $(HANDOFF)
+	cd $(FLOW_RESULTS) && cp $(HANDOFF_VIEWS) $(HANDOFF)/
+	cp flow/constraints/func.sdc flow/constraints/shift.sdc $(HANDOFF)/
 
 # CI stops after global placement, which already carries the scan chains.
 # It places without timing, because it checks the constraints, macros,

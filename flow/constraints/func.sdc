@@ -18,6 +18,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # Functional sign-off holds scan_en low. The flow leaves it free, so that
   # the scan paths between flops get hold repair.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # In the flow scan_en is free but still constant in this mode, so its
+  # setup paths to the 9,000 scan enables are not repaired at this period.
+  # Mode shift times them at 10 ns.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # PORT DRIVERS AND LOADS

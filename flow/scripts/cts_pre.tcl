@@ -17,7 +17,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "RAM [$inst getName] has no connected clk pin"
   }
-  lappend ::royan_ram_clock_pins [list $iterm [[$iterm getNet] getName]]
+  lappend ::royan_ram_clock_pins $iterm
   $iterm disconnect
 }
 puts "Disconnected [llength $::royan_ram_clock_pins] RAM clock pins before the tree"
