@@ -156,6 +156,36 @@ fix (run F5 in the run table):
   sees no change in data or latency. We have not shown that no width
   sequence can make it visible at the ports.
 
-A third survivor, the lost reset of the raster's drained-beat count, is
+An earlier survivor, the lost reset of the raster's drained-beat count, is
 caught since ``reset_c`` follows its W = 256 segment with a W = 8 segment
 whose terminating beat must wait for a drain that the second reset cut short.
+
+Four-state reset run
+--------------------
+
+``make reset-x`` runs the RTL in Icarus with every register unknown at the
+start, holds ``rst_n`` low for one cycle, and then checks that
+``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser`` and
+``scan_out`` are never X or Z from the second cycle on, through 8 idle cycles
+and one input beat. Icarus rejects two constructs of the RTL (packed-array
+parameters in the dequantizer and a whole-array assignment in the
+predictor), so the run reads a copy in which ``scripts/sim/icarus_rtl.py``
+rewrites them. Its first run found ``m_axis_tvalid`` unknown after a
+one-cycle reset and ``m_axis_tlast`` and ``m_axis_tuser`` unknown until the
+first beat; the output queue now resets those bits (commit ``8583d40``).
+``make reset-x-selftest`` removes the reset of the queue's valid bits in a
+copy and must fail on ``m_axis_tvalid``. Both run in CI. The run does not
+check ``m_axis_tdata``, a reset during traffic or a configuration beat.
+
+Scan shift simulation
+---------------------
+
+``make scan-sim`` traces each chain of a netlist from ``scan_in[i]`` to
+``scan_out[i]`` through buffers and inverters, then shifts a pattern through
+all eight chains in Verilator with ``scan_en`` = 1 and compares every bit at
+``scan_out[i]`` with the chain's inversion parity. The combinational cells
+use the kit's models, copied under ``build/`` for each Vt. The scan flop and
+the clock gate use our own plain models, so the run has no timing, and only
+shifting is checked, not capture. ``make scan-sim-selftest`` must fail on a
+netlist with two scan inputs swapped and on one with a flop whose scan
+enable is tied low. It runs on the final netlist in ``make signoff``.
