@@ -8,7 +8,7 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 MODELS := tb/models/fakeram7_64x256.sv tb/models/fakeram_256x64.sv
 
 .PHONY: test ci model-test cases cases-check function bench-lanes5 mutants early signoff \
-  ir-sources ir-sources-check clean \
+  ir-sources ir-sources-check signoff-checks clean \
   scan-sim scan-sim-selftest reset-x reset-x-sim reset-x-selftest
 
 # CI ENTRY
@@ -132,11 +132,15 @@ early:
 OWN_SIGNOFF_CHECKS = check-floorplan reset-x scan-sim check-vt-mix report-clock-tree report-lane-loops
 
 signoff: flow-final
+	$(MAKE) --no-print-directory signoff-checks
+
+# The checks alone, on what the flow folder holds.
+signoff-checks:
 	status=0; \
 	for check in $(OWN_SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL own check $$check"; status=1; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # IR FEED POINTS
