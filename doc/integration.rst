@@ -51,8 +51,22 @@ Physical
   clock, reset and scan pins on the south edge.
 - Signals use M1 to M7. The block's power pins are its M7 straps. The chip's
   M8 and M9 carry power over the block. For the IR analysis we assumed the
-  chip's M8 straps of each rail cross the block every 30 um and feed it at
-  every crossing with our M7 straps.
+  chip's M8 straps of each rail cross the block every 30 um (VDD from
+  7.5 um and VSS from 22.5 um above the south edge) and feed it at every
+  crossing with our M7 straps. The chip's own drop comes on top of the
+  block's.
 - The RAMs are counted at 1.5 mW for each 256x64 and 2.0 mW for each 64x256,
   accessed every cycle. Their timing rests on one typical view with a 10%
   derate, so RAM timing figures are estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` rebuilds the block and copies into ``build/handoff/`` the
+GDS, the routed netlist, the SPEF, the flow's final SDC, both mode SDCs, the
+abstract LEF and one timing model for each of the SS and FF corners. Each
+timing model is written in an openroad session with only its corner
+loaded. The models are written from the final SDC, which sets the
+``BUFx2`` port driver, so the driver's delay is counted into every arc.
+The chip's clock tree must allow for the block's insertion delay, which the
+run records give.

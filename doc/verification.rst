@@ -135,7 +135,7 @@ Mutants
 
 The sign-off mutant check runs on every landing, and its draw follows the
 RTL. Four mutants survive the bench on the RTL with the output queue's reset
-fix (run F5 in the run table):
+fix (``make function`` on commit ``8583d40``):
 
 - The predictor's clip with its lower bound changed from ``value < 0`` to
   ``value < 1``. A value of exactly 0 then takes the clip branch and returns

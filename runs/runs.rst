@@ -109,6 +109,36 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 120,974
      - 15,390
      - :doc:`p3_placement_after_rtl_fixes`
+   * - S4
+     - synthesis of ``8ad13e2`` (back-chain timing)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 115,706
+     - 14,070
+     - 
+   * - R1
+     - clock tree of S4, stopped in global route
+     - -54.7 (global route, in repair)
+     - -5.4
+     - -115.5
+     - 0
+     - not run
+     - 
+     - 
+     - :doc:`r1_first_clock_tree`
+   * - R2
+     - global route of ``8583d40`` (detailed route running)
+     - -24.5
+     - -0.132
+     - +3.5
+     - 0
+     - not run
+     - 124,937
+     - 15,682
+     - :doc:`r2_first_full_pass`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the
