@@ -15,7 +15,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 .PHONY: flow-synth flow-floorplan flow-place flow-ci flow-place-report \
-  flow-cts flow-grt flow-route flow-final handoff check-floorplan check-floorplan-selftest
+  flow-cts flow-grt flow-route flow-final handoff routed-picture check-floorplan check-floorplan-selftest
 
 flow-synth:
 	$(ORFS) synth
@@ -58,6 +58,12 @@ handoff: flow-final
 	mkdir -p $(HANDOFF)
 	cd $(FLOW_RESULTS) && cp $(HANDOFF_VIEWS) $(HANDOFF)/
 	cp flow/constraints/func.sdc flow/constraints/shift.sdc $(HANDOFF)/
+
+# LAYOUT PICTURE
+# doc/images/routed.png is made from the final GDS by this target.
+routed-picture:
+	klayout -zz -r flow/scripts/routed_picture.py \
+	  -rd gds=$(FLOW_RESULTS)/6_final.gds -rd picture=doc/images/routed.png
 
 # CI stops after global placement, which already carries the scan chains.
 # It places without timing, because it checks the constraints, macros,

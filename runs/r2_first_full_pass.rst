@@ -40,9 +40,30 @@ Stages
      - 51 buffers, 479 hold buffers
 
 Global routing had no overflow (M2 44%, M3 28%, M4 29%, M5 7%, M6 12%,
-M7 0.4% of capacity used). Detailed routing left 33,583 violations after its
-first iteration, most of them end-of-line keep-outs on M2 (13,059), and took
-42 minutes for that iteration on 8 threads with a peak of 33 GB.
+M7 0.4% of capacity used). Detailed routing took 2 h 45 min on 8 threads
+(peak 36.7 GB) and ended with no violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - violations after it
+     - 33,583
+     - 5,726
+     - 4,542
+     - 169
+     - 5
+     - 0
+
+Most of the first iteration's violations were end-of-line keep-outs on M2
+(13,059). The routed wire is 640 mm with 1.25 million vias, 1,756 um of it
+on M7.
 
 Logic checks
 ------------
@@ -70,3 +91,85 @@ Lock, design, bench and coverage passed in the same run (17 minutes on
 three threads). The ten predictor ``mean`` bits that the proof leaves to
 random cycles are the register whose load condition also survives as a
 mutant (see the verification notes).
+
+Routed timing
+-------------
+
+The sign-off command's layout and timing checks then ran on the routed
+database (``signoff run --only
+corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,placement,macros,grid
+-D flow=build/flow-r2``), with parasitics extracted afresh:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS
+     - hold WNS
+   * - func
+     - SS
+     - -34.9 ps (76 of 17,931 endpoints, -0.917 ns in all)
+     - +19.0 ps
+   * - func
+     - TT
+     - +132.0 ps
+     - +7.9 ps
+   * - func
+     - FF
+     - +193.2 ps
+     - +2.2 ps
+   * - shift
+     - SS, TT, FF
+     - +4,741 ps or more
+     - +2.2 ps or more
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 736 s
+           fail setup/func/SS: -0.034938 ns (at least 0), u_raster/write_step[0]$_SDFF_PP0_/QN to u_raster/g_ram[1].u_ram/u_ram/wd_in[29]; 76 of 17931 endpoints miss, by 0.9173 ns in all
+   FAIL  electrical   9 of 13 items passed, 730 s
+           fail slew/func/SS: 4 pins over; worst lane[0].u_lane/place12431/A 0.3386 ns (at most 0.32), lane[0].u_lane/_7658_/B 0.3378 ns (at most 0.32)
+           fail slew/func/FF: 5 pins over; worst u_output/_4030_/A2 0.3223 ns (at most 0.32), u_output/_4044_/A2 0.3221 ns (at most 0.32)
+   PASS  placement, grid, macros, parasitics, corners
+
+The worst setup path (``runs/excerpts/r2_setup_func_ss.rpt``) runs from the
+raster's write-step register to a segment-buffer RAM's write data. Its RAM is
+clocked by ``ram_clkbuf_1`` at 1.310 ns against a launch clock that left the
+port at 0.055 ns, so the RAM clock is not late here; the path itself is long.
+Hold is met at every corner in both modes. Slew misses four pins at SS (by up
+to 19 ps, behind a placement buffer in lane 0) and five at FF (by up to
+2 ps, in the output stage), in both modes.
+
+Own checks on the routed database:
+
+- ``make check-vt-mix``: SLVT 22.9% of 124,937 cells (fill, decap and taps
+  aside), limit 25%.
+- ``make report-lane-loops`` (``runs/excerpts/r2_lane_loops.rpt``): lane
+  loop slack 370.8 to 393.3 ps at SS, 7 to 11 cells. The report gives 0.0 ps
+  of wire delay in every lane, which is not plausible for extracted wires, so
+  its wire split and slacks are not trusted until compared with the sign-off
+  timing paths of the same registers.
+- ``make scan-sim`` passed on the netlist after global routing; it has not
+  been run on the final netlist.
+
+Not run on this database
+------------------------
+
+The full sign-off run (``make signoff-checks``) did not run before this
+landing: routing, antenna, power, ir, drc, lvs, goals and record have not
+run on R2, and there is no ``runs/signoff.csv`` yet. The clock, constraint
+and exception checks of the timing run above had not finished at the time
+of this record. The ECO stage that should take the last setup and slew
+misses on the routed database is not written into the flow yet.
+
+What the next runs should attack
+--------------------------------
+
+- Setup at SS, -34.9 ps on 76 endpoints, and the slew misses: an ECO on the
+  routed database.
+- Hold repair added 10,189 buffers in all, because gated and ungated branches
+  of the tree are 80 to 250 ps apart and the RAM inputs need 50 ps of hold.
+  Balancing the gate subtrees against the register tree, or chains that stay
+  within one branch, should cut most of them.
+- Detailed routing took 2 h 45 min, most of it in the first two iterations.

@@ -130,12 +130,12 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 
      - :doc:`r1_first_clock_tree`
    * - R2
-     - global route of ``8583d40`` (detailed route running)
-     - -24.5
-     - -0.132
-     - +3.5
+     - GDS of ``8583d40``, sign-off timing, extracted
+     - -34.9
+     - -0.917
+     - +2.2
      - 0
-     - not run
+     - router 0; decks not run
      - 124,937
      - 15,682
      - :doc:`r2_first_full_pass`
