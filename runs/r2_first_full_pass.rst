@@ -132,6 +132,11 @@ corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,placement,
            fail slew/func/SS: 4 pins over; worst lane[0].u_lane/place12431/A 0.3386 ns (at most 0.32), lane[0].u_lane/_7658_/B 0.3378 ns (at most 0.32)
            fail slew/func/FF: 5 pins over; worst u_output/_4030_/A2 0.3223 ns (at most 0.32), u_output/_4044_/A2 0.3221 ns (at most 0.32)
    PASS  placement, grid, macros, parasitics, corners
+   PASS  clocks       10 of 10 items passed, 1229 s
+   PASS  sdc          20 of 20 items passed, 1230 s
+   PASS  constrained  19 of 19 items passed, 1229 s
+   PASS  exceptions   3 of 3 items passed, 1229 s
+   figures: die_area_um2=42634 core_area_um2=39850 cell_area_um2=15571 period_ns=0.943 setup_slack_ns=-0.034938 hold_slack_ns=0.002182 timed_endpoints=36166 exceptions=2 excepted_endpoints=0
 
 The worst setup path (``runs/excerpts/r2_setup_func_ss.rpt``) runs from the
 raster's write-step register to a segment-buffer RAM's write data. Its RAM is
@@ -158,9 +163,7 @@ Not run on this database
 
 The full sign-off run (``make signoff-checks``) did not run before this
 landing: routing, antenna, power, ir, drc, lvs, goals and record have not
-run on R2, and there is no ``runs/signoff.csv`` yet. The clock, constraint
-and exception checks of the timing run above had not finished at the time
-of this record. The ECO stage that should take the last setup and slew
+run on R2, and there is no ``runs/signoff.csv`` yet. The ECO stage that should take the last setup and slew
 misses on the routed database is not written into the flow yet.
 
 What the next runs should attack

@@ -19,9 +19,10 @@ picture with the units coloured is [doc/images/placed.png](doc/images/placed.png
 
 **Status: not signed off.** The RTL is frozen at commit `8583d40`. Its first
 full pass (run R2) is routed with no router violation and streamed to GDS.
-The sign-off command's function, logic, placement, grid, macro, parasitic and
-corner checks pass on it. Setup at SS misses by 34.9 ps on 76 endpoints and
-slew misses on nine pins; hold is met at every corner in both modes. The
+The sign-off command's function, logic, placement, grid, macro, parasitic,
+corner, clock, constraint and exception checks pass on it. Setup at SS
+misses by 34.9 ps on 76 endpoints and slew is over on nine pins. Hold is met
+at every corner in both modes. The
 routing, antenna, power, IR, DRC, LVS and record checks have not yet run on
 R2. Function figures come from commit `8583d40`; flow figures from run R2 on
 that commit's RTL with the hooks of commit `ec7ecfc` (run records in
