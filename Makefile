@@ -57,7 +57,7 @@ bench-lanes5:
 # SCAN SHIFT
 # The netlist runs on the kit's combinational cell models, copied for each Vt
 # suffix under build/, and on plain models of the scan flop and clock gate.
-SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(FLOW_FINAL)/6_final.v
 SCAN_WORK ?= build/scan-sim
 SCAN_SELFTEST = build/scan-sim/selftest
 STDCELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -140,7 +140,7 @@ signoff-checks:
 	for check in $(OWN_SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL own check $$check"; status=1; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) -D variant=$(FINAL_VARIANT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # IR FEED POINTS

@@ -78,6 +78,12 @@ Pins
      - south
      - M5
 
+Every pin is one minimum width (0.024 um) across and 0.4 um deep. The kit
+forbids M4 and M5 shapes whose narrow side is an even multiple of the
+minimum width (M4.W.3, M5.W.3); run R2 drew its pins 0.048 um across and the
+DRC deck flagged them, so the ECO stage narrows such pins on a database
+drawn before the change.
+
 No signal uses a layer above M7.
 
 Power grid
@@ -169,3 +175,25 @@ the floorplan. After global placement the flops are ordered by location into
 8 chains of equal length, from ``scan_in[i]`` to ``scan_out[i]``. The kit's
 scan flop has only QN, so each chain inverts. The RAMs are not in the
 chains.
+
+Timing ECO
+----------
+
+The routed database of the flow is repaired once more against its own
+extracted wires, in a flow variant of its own (``make flow-eco``, scripts
+``flow/scripts/eco.tcl`` and ``flow/scripts/eco_route.tcl``):
+
+- The routed wires are extracted with the kit's rules and read for both
+  corners. Every net first gets a placement estimate, so that nets the repair
+  changes are timed from their new placement.
+- Slew, then setup with a 10 ps margin, then hold with the flow's 10 ps
+  margin are repaired. The global router is not loaded during the repair.
+- Cells that the repair did not add or resize are locked while the new ones
+  are legalised into the gaps that the removed fill leaves.
+- Nets whose pins were added, moved, resized or rejoined lose their wires
+  and get new global routes, marked for rerouting by disconnecting and
+  reconnecting one pin; every other net keeps its wires and guides. The
+  detailed router then routes them, and the fill goes back.
+- The stock finishing steps (fill, final report, GDS) then run in that
+  variant, whose ``6_final`` is the signed-off database.
+

@@ -15,7 +15,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 .PHONY: flow-synth flow-floorplan flow-place flow-ci flow-place-report \
-  flow-cts flow-grt flow-route flow-final handoff routed-picture check-floorplan check-floorplan-selftest
+  flow-cts flow-grt flow-route flow-eco eco-stage eco-route flow-final final-stage handoff routed-picture check-floorplan check-floorplan-selftest
 
 flow-synth:
 	$(ORFS) synth
@@ -41,8 +41,44 @@ flow-grt: flow-cts
 flow-route: flow-grt
 	$(ORFS) route
 
-flow-final: flow-route
-	$(ORFS) finish
+# TIMING ECO
+# The routed base database is repaired against its own extracted wires in a
+# flow variant of its own (flow/scripts/eco.tcl), and the stock finishing
+# steps then run in that variant: its 6_final is the signed-off database.
+# eco-stage and final-stage run on what the folder holds, without remaking
+# the stages before them.
+FINAL_VARIANT = eco
+FLOW_FINAL = $(FLOW_WORK)/results/asap7/royan_crf/$(FINAL_VARIANT)
+ECO_KNOBS = ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=5
+
+flow-eco: flow-route
+	$(MAKE) --no-print-directory eco-stage
+
+eco-stage:
+	mkdir -p $(FLOW_FINAL)
+	rm -f $(FLOW_FINAL)/5_route.odb $(FLOW_FINAL)/6_*
+	ln -sfn ../base/5_route.odb $(FLOW_FINAL)/5_route_base.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_FINAL)/5_route.sdc
+	rm -f $(FLOW_FINAL)/5_4_eco_*
+	$(ECO_KNOBS) $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) NUM_CORES=$(THREADS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(FLOW_FINAL)/5_4_eco_repaired.odb
+	$(MAKE) --no-print-directory eco-route
+
+# The reroute alone, from the repaired database. The detailed router visits
+# the whole die even for a few hundred nets, and its memory rose to 35 GB at
+# a fifth of the first pass with the default allocator arenas.
+eco-route:
+	rm -f $(FLOW_FINAL)/5_route.odb
+	MALLOC_ARENA_MAX=2 $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) NUM_CORES=$(THREADS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	test -s $(FLOW_FINAL)/5_route.odb
+
+flow-final: flow-eco
+	$(MAKE) --no-print-directory final-stage
+
+final-stage:
+	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) NUM_CORES=$(THREADS) do-finish do-gds
 
 # HAND-OFF VIEWS
 # Each timing model is written in a session with one corner loaded, because
@@ -53,17 +89,17 @@ HANDOFF_VIEWS = 6_final.gds 6_final.v 6_final.sdc 6_final.spef \
 
 handoff: flow-final
 	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-generate_abstract CORNERS=$$corner || exit 1; \
 	done
 	mkdir -p $(HANDOFF)
-	cd $(FLOW_RESULTS) && cp $(HANDOFF_VIEWS) $(HANDOFF)/
+	cd $(FLOW_FINAL) && cp $(HANDOFF_VIEWS) $(HANDOFF)/
 	cp flow/constraints/func.sdc flow/constraints/shift.sdc $(HANDOFF)/
 
 # LAYOUT PICTURE
 # doc/images/routed.png is made from the final GDS by this target.
 routed-picture:
 	klayout -zz -r flow/scripts/routed_picture.py \
-	  -rd gds=$(FLOW_RESULTS)/6_final.gds -rd picture=doc/images/routed.png
+	  -rd gds=$(FLOW_FINAL)/6_final.gds -rd picture=doc/images/routed.png
 
 # CI stops after global placement, which already carries the scan chains.
 # It places without timing, because it checks the constraints, macros,
@@ -106,7 +142,7 @@ check-floorplan-selftest:
 # Targets of the specification that the sign-off command does not measure.
 # Each timing session loads one corner, with the sign-off's case analysis.
 OWN_CHECKS = $(CURDIR)/build/own-checks
-OWN_ODB ?= $(FLOW_RESULTS)/6_final.odb
+OWN_ODB ?= $(FLOW_FINAL)/6_final.odb
 OWN_TIMING = SIGNOFF_MODE=1 $(ORFS) run
 
 .PHONY: check-vt-mix check-vt-mix-selftest report-clock-tree report-clock-tree-selftest \

@@ -151,20 +151,66 @@ Own checks on the routed database:
 - ``make check-vt-mix``: SLVT 22.9% of 124,937 cells (fill, decap and taps
   aside), limit 25%.
 - ``make report-lane-loops`` (``runs/excerpts/r2_lane_loops.rpt``): lane
-  loop slack 370.8 to 393.3 ps at SS, 7 to 11 cells. The report gives 0.0 ps
-  of wire delay in every lane, which is not plausible for extracted wires, so
-  its wire split and slacks are not trusted until compared with the sign-off
-  timing paths of the same registers.
+  loop slack 370.8 to 393.3 ps at SS, 7 to 11 cells, with 0.0 ps of wire
+  delay in every lane. These figures are void: the timer had no wire
+  parasitics (see below).
 - ``make scan-sim`` passed on the netlist after global routing; it has not
   been run on the final netlist.
+
+Full sign-off run
+-----------------
+
+The whole sign-off then ran on the routed database with every check, both
+modes and all three corners, and recorded its figures in
+``runs/signoff.csv`` (``signoff run signoff/royan_crf.toml -D
+flow=build/flow-r2 --record -j 8``, 39 minutes):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 699 s
+           pass shorts: 0 shorts
+           pass opens: 0 of 125196 nets open
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  power        3 of 3 items passed, 1266 s
+           pass total: 61.61 mW on the run test=workload, mode func, corner TT
+   PASS  ir           2 of 2 items passed, 1858 s
+           pass drop/VSS: 1.4934 % (at most 3), 10.5 mV at u_raster/g_ram[5].u_ram/u_ram (276.544, 24.456)
+           pass drop/VDD: 1.9171 % (at most 3), 13.4 mV at u_raster/g_ram[2].u_ram/u_ram (276.544, 123.888)
+   PASS  routing      5 of 5 items passed, 2110 s
+   PASS  mutants      2 of 2 items passed, 2296 s
+   FAIL  drc          3 of 4 items passed, 2343 s
+           fail rule/M4.W.3: 186 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (0.00, 55.98) in royan_crf, (0.00, 56.94) in royan_crf, (0.40, 56.94) in royan_crf and 183 more; stock blocks have none
+           note: the deck ran on 87 of the die's 435 windows; --seed draws others
+           note: 29978 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL royan_crf (not signed off): 25 passed; failed: drc, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slack and electrical failed as in the timing run above. The power split is
+38.3 mW internal, 9.0 mW switching and 1.4 mW leakage in the cells, 7.5 mW of
+it in the clock, and 37.3 mW in the RAMs (the specification's figures), at
+TT on the workload run. The IR figures are static, fed at the crossings of
+the block's M7 straps with the chip's M8 straps.
+
+The DRC markers all lie on the stream pins of the west and east edges: each
+pin was drawn 0.048 um across on M4, twice the layer's minimum width, which
+the kit forbids (M4.W.3). The south pins on M5 had the same width; no
+window of this run covered them (M5.W.3 is the same rule on M5). The
+floorplan script now draws pins one minimum width across, and the ECO stage
+narrows the pins of a database drawn before that change.
 
 Not run on this database
 ------------------------
 
-The full sign-off run (``make signoff-checks``) did not run before this
-landing: routing, antenna, power, ir, drc, lvs, goals and record have not
-run on R2, and there is no ``runs/signoff.csv`` yet. The ECO stage that should take the last setup and slew
-misses on the routed database is not written into the flow yet.
+``make scan-sim`` on the final netlist and ``make report-clock-tree`` on
+the routed database were not run on R2; they run on the database of the
+ECO stage instead (run R3).
+
+The lane loop report above read the extracted wires without loading them
+into the timer (the extraction was not written and read back as SPEF), so
+its cells were timed with no wire at all. The report now loads the
+extraction, and fails when the loop paths carry no wire delay.
 
 What the next runs should attack
 --------------------------------

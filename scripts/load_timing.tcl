@@ -54,8 +54,14 @@ if {[file readable $spef] && [file mtime $spef] >= [file mtime $::env(TIMING_ODB
   read_spef $spef
   set parasitics "SPEF [file tail $spef]"
 } elseif {$routed} {
+  # The extraction stays in the database until it is written and read
+  # back: without read_spef the timer sees no wire at all.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  file mkdir $::env(OWN_CHECKS)
+  set extracted [file join $::env(OWN_CHECKS) extracted_$corner.spef]
+  write_spef $extracted
+  read_spef $extracted
   set parasitics "extracted with [file tail $::env(RCX_RULES)]"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl

@@ -109,6 +109,8 @@ foreach lane [lsort -integer [dict keys $lanes]] {
     [dict get $detail cells] [dict get $detail cell_delay] [dict get $detail wire_delay] \
     [dict get $detail start] [dict get $detail end]]
   append paths "\nLANE $lane\n$text\n"
+  set wire_total [expr {[info exists wire_total] ? $wire_total : 0.0}]
+  set wire_total [expr {$wire_total + [dict get $detail wire_delay]}]
   if {[dict get $detail slack] < 0} {
     lappend failures [format "lane %s loop slack %.1f ps" $lane [dict get $detail slack]]
   }
@@ -117,6 +119,11 @@ puts $report $paths
 close $report
 
 # VERDICT
+# A routed or placed path has wire delay on its nets; none at all means the
+# timer read no parasitics, and the figures would be too good.
+if {[info exists wire_total] && $wire_total == 0.0} {
+  lappend failures "no wire delay on any lane loop path: the timer has no parasitics ($parasitics)"
+}
 if {![dict size $lanes]} {
   lappend failures "no register under lane\[*\].u_lane"
 }

@@ -4,12 +4,13 @@ patience = 4
 
 [vars]
 flow = "build/flow"                    # the flow's work folder
+variant = "base"                       # the flow variant that holds the layout (eco after the timing ECO)
 final = "6_final"                      # the database and GDS that are signed off
 
 [files]
 synth = "$flow/results/asap7/royan_crf/base/1_2_yosys.v"
-odb = "$flow/results/asap7/royan_crf/base/$final.odb"
-gds = "$flow/results/asap7/royan_crf/base/$final.gds"
+odb = "$flow/results/asap7/royan_crf/$variant/$final.odb"
+gds = "$flow/results/asap7/royan_crf/$variant/$final.gds"
 
 # MODES
 [[mode]]

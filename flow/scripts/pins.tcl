@@ -16,7 +16,9 @@ proc port_names {pattern} {
 }
 
 # Pins of a list are spread evenly between two heights of the west or east
-# edge, in list order.
+# edge, in list order. Pins are the layer's minimum width (0.024 um) across:
+# the kit forbids M4 and M5 shapes whose narrow side is an even multiple of
+# it (M4.W.3, M5.W.3), which the 0.048 um pins of run R2 broke.
 proc spread_pins {names x first last} {
   set count [llength $names]
   set step [expr {$count > 1 ? ($last - $first) / ($count - 1.0) : 0.0}]
@@ -24,14 +26,14 @@ proc spread_pins {names x first last} {
   foreach name $names {
     set y [expr {$first + $index * $step}]
     place_pin -pin_name $name -layer M4 -location [list $x $y] \
-      -pin_size {0.4 0.048} -force_to_die_boundary
+      -pin_size {0.4 0.024} -force_to_die_boundary
     incr index
   }
 }
 
 proc south_pin {name x} {
   place_pin -pin_name $name -layer M5 -location [list $x 0] \
-    -pin_size {0.048 0.4} -force_to_die_boundary
+    -pin_size {0.024 0.4} -force_to_die_boundary
 }
 
 # WEST STREAM
