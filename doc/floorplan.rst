@@ -180,20 +180,22 @@ Timing ECO
 ----------
 
 The routed database of the flow is repaired once more against its own
-extracted wires, in a flow variant of its own (``make flow-eco``, scripts
-``flow/scripts/eco.tcl`` and ``flow/scripts/eco_route.tcl``):
+extracted wires, in a flow variant of its own (``make flow-eco``, script
+``flow/scripts/eco.tcl``), without changing any wire:
 
 - The routed wires are extracted with the kit's rules and read for both
-  corners. Every net first gets a placement estimate, so that nets the repair
-  changes are timed from their new placement.
-- Slew, then setup with a 10 ps margin, then hold with the flow's 10 ps
-  margin are repaired. The global router is not loaded during the repair.
-- Cells that the repair did not add or resize are locked while the new ones
-  are legalised into the gaps that the removed fill leaves.
-- Nets whose pins were added, moved, resized or rejoined lose their wires
-  and get new global routes, marked for rerouting by disconnecting and
-  reconnecting one pin; every other net keeps its wires and guides. The
-  detailed router then routes them, and the fill goes back.
+  corners.
+- Every cell on a path that misses setup at the slow corner by less than
+  10 ps margin changes to the SLVT twin of its master, which has the same
+  outline and pin shapes, pass by pass until no such path is left.
+  Registers, clock gates, clock and hold buffers and the RAMs keep their
+  cells.
+- A swap on a path that then holds by less than 1 ps at the fast corner is
+  undone.
+- The driver of each pin over its slew limit changes to its SLVT twin.
+- Pins whose narrow side is an even multiple of the layer's minimum width
+  are narrowed about their centre, where the router's via lands.
 - The stock finishing steps (fill, final report, GDS) then run in that
   variant, whose ``6_final`` is the signed-off database.
 
+The SLVT share stays under the specification's 25% (``make check-vt-mix``).

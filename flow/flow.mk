@@ -15,7 +15,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 .PHONY: flow-synth flow-floorplan flow-place flow-ci flow-place-report \
-  flow-cts flow-grt flow-route flow-eco eco-stage eco-route flow-final final-stage handoff routed-picture check-floorplan check-floorplan-selftest
+  flow-cts flow-grt flow-route flow-eco eco-stage flow-final final-stage handoff routed-picture check-floorplan check-floorplan-selftest
 
 flow-synth:
 	$(ORFS) synth
@@ -43,35 +43,25 @@ flow-route: flow-grt
 
 # TIMING ECO
 # The routed base database is repaired against its own extracted wires in a
-# flow variant of its own (flow/scripts/eco.tcl), and the stock finishing
-# steps then run in that variant: its 6_final is the signed-off database.
-# eco-stage and final-stage run on what the folder holds, without remaking
-# the stages before them.
+# flow variant of its own (flow/scripts/eco.tcl): cells swap to their SLVT
+# twins, which keep every wire, and the stock finishing steps then run in
+# that variant, whose 6_final is the signed-off database. eco-stage and
+# final-stage run on what the folder holds, without remaking the stages
+# before them.
 FINAL_VARIANT = eco
 FLOW_FINAL = $(FLOW_WORK)/results/asap7/royan_crf/$(FINAL_VARIANT)
-ECO_KNOBS = ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=5
+ECO_KNOBS = ECO_SETUP_MARGIN=10 ECO_HOLD_FLOOR=1
 
 flow-eco: flow-route
 	$(MAKE) --no-print-directory eco-stage
 
 eco-stage:
 	mkdir -p $(FLOW_FINAL)
-	rm -f $(FLOW_FINAL)/5_route.odb $(FLOW_FINAL)/6_*
+	rm -f $(FLOW_FINAL)/5_route.odb $(FLOW_FINAL)/5_4_eco_swaps.txt $(FLOW_FINAL)/6_*
 	ln -sfn ../base/5_route.odb $(FLOW_FINAL)/5_route_base.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_FINAL)/5_route.sdc
-	rm -f $(FLOW_FINAL)/5_4_eco_*
 	$(ECO_KNOBS) $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) NUM_CORES=$(THREADS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -s $(FLOW_FINAL)/5_4_eco_repaired.odb
-	$(MAKE) --no-print-directory eco-route
-
-# The reroute alone, from the repaired database. The detailed router visits
-# the whole die even for a few hundred nets, and its memory rose to 35 GB at
-# a fifth of the first pass with the default allocator arenas.
-eco-route:
-	rm -f $(FLOW_FINAL)/5_route.odb
-	MALLOC_ARENA_MAX=2 $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) NUM_CORES=$(THREADS) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	test -s $(FLOW_FINAL)/5_route.odb
 
 flow-final: flow-eco

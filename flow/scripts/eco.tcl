@@ -1,22 +1,31 @@
-# Timing ECO on the routed database, first half: repair and legalisation.
+# Timing ECO on the routed database, without rerouting.
 #
 # Reads the routed base database (linked into the ECO variant's results as
-# 5_route_base.odb), extracts its wires with the kit's rules, repairs slew,
-# setup and hold against those parasitics and legalises only new and
-# changed cells. It writes 5_4_eco_repaired.odb and the names of the nets
-# whose pins were added, moved or resized (5_4_eco_nets.txt), which
-# eco_route.tcl reroutes.
+# 5_route_base.odb), extracts its wires with the kit's rules and reads them
+# for both corners. It then swaps cells to their SLVT twins, which have the
+# same outline and the same pin shapes, so that no wire changes:
 #
-# Knobs (environment): ECO_SETUP_MARGIN and ECO_SLEW_MARGIN (ps and %),
-# HOLD_SLACK_MARGIN (ps, the flow's), NUM_CORES.
+# - setup: every cell on a path that misses the slow corner by less than
+#   ECO_SETUP_MARGIN (ps) and is not yet SLVT, pass by pass;
+# - hold: a swap that leaves a fast-corner path under ECO_HOLD_FLOOR (ps) is
+#   undone;
+# - slew: the driver of a pin over its slew limit.
+#
+# Registers, clock gates, clock and hold buffers and the RAMs are left as
+# they are. Pins whose narrow side is an even multiple of the layer's
+# minimum width are narrowed (the kit's M4.W.3 and M5.W.3). The result is
+# the variant's 5_route.odb, from which the stock finishing steps run.
+#
+# An earlier form of this stage added and resized cells and rerouted their
+# nets; its detailed routing of 778 nets visited the whole die and took
+# 35 GB at a fifth of its first pass, so it was given up (run R3 record).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_base.odb 5_route.sdc
 set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-# The clock-wire model of the tree step, for any clock net that is changed.
-set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set db [ord::get_db]
 
 proc eco_report {tag} {
   # Worst over both corners: setup binds at the slow one, hold at the fast.
@@ -28,105 +37,175 @@ proc eco_report {tag} {
 }
 
 # PARASITICS
-# Every net first gets a placement estimate, so that the resizer has a
-# method for the nets it changes; the extracted wires then replace the
-# estimate on every net that exists, for both corners. The final report of
-# the base run read the same extraction and gave the sign-off's SS setup
-# slack to 0.1 ps.
-estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+# The final report of the base run read the same extraction and gave the
+# sign-off's SS setup slack to 0.1 ps.
+# An extraction newer than the base database is read again as it is.
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/5_route_base.odb]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 eco_report before
 
-# REPAIR
-# Fillers leave room for the new cells. The location and master of every
-# cell are recorded, to find what changed. The global router is not loaded
-# during the repair: with its routes present, the resizer builds buffer
-# trees from them, and routes read back from the database miss moved pins
-# (GRT-0703 stopped the first ECO run ten minutes in).
-remove_fillers
-
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# SWAPS
+# A cell may change to the SLVT twin of its master only if both have the
+# same size and the same pin shapes.
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
 }
 
-# A net's pins, to find the nets that gained or lost one (a removed buffer
-# joins two nets).
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+proc slvt_twin {master} {
+  set name [$master getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base]} {
+    return ""
   }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
+  set twin [$::db findMaster ${base}_ASAP7_75t_SL]
+  if {$twin eq "NULL"
+      || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]
+      || [pin_shapes $twin] ne [pin_shapes $master]} {
+    return ""
   }
-  return [lsort $pins]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
+  return $twin
 }
 
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-eco_report repaired
-
-# LEGALISATION
-# Cells that the repair left alone are locked, so only new and resized
-# cells move.
-set locked {}
-foreach inst [$block getInsts] {
+proc swappable {inst} {
+  set master [$inst getMaster]
   set name [$inst getName]
-  if {[dict exists $before $name]
-      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  if {[$master isBlock]} { return 0 }
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} { return 0 }
+  if {[regexp {(^|/)(hold|clkbuf|delaybuf|ram_clkbuf)} $name]} { return 0 }
+  return 1
 }
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# CHANGED NETS
-set changed [dict create]
-set n_changed_cells 0
-foreach inst [$block getInsts] {
+set ::original [dict create]
+proc swap_to {inst master} {
   set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
+  if {![dict exists $::original $name]} {
+    dict set ::original $name [$inst getMaster]
   }
-  incr n_changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] 1
+  $inst swapMaster $master
+}
+
+proc path_insts {path_end} {
+  set insts {}
+  foreach pin [[$path_end path] pins] {
+    # Ports and hierarchical pins have no cell of the database.
+    if {[catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst] || $inst eq "NULL"} continue
+    if {[lsearch -exact $insts $inst] < 0} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# SETUP
+set setup_margin $::env(ECO_SETUP_MARGIN)
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set ends [find_timing_paths -path_delay max -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max $setup_margin]
+  set swaps 0
+  foreach end $ends {
+    foreach inst [path_insts $end] {
+      if {![swappable $inst]} continue
+      set twin [slvt_twin [$inst getMaster]]
+      if {$twin eq ""} continue
+      swap_to $inst $twin
+      incr swaps
+    }
+  }
+  puts "ECO setup pass $pass: [llength $ends] endpoints under $setup_margin ps, $swaps cells to SLVT"
+  if {!$swaps} break
+}
+eco_report setup
+
+# HOLD
+set hold_floor $::env(ECO_HOLD_FLOOR)
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set ends [find_timing_paths -path_delay min -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max $hold_floor]
+  set undone 0
+  foreach end $ends {
+    foreach inst [path_insts $end] {
+      set name [$inst getName]
+      if {[dict exists $::original $name]} {
+        $inst swapMaster [dict get $::original $name]
+        dict unset ::original $name
+        incr undone
+      }
+    }
+  }
+  puts "ECO hold pass $pass: [llength $ends] endpoints under $hold_floor ps, $undone swaps undone"
+  if {!$undone} break
+}
+
+# SLEW
+# Each pin over its limit at either corner gets an SLVT driver.
+with_output_to_variable text {report_check_types -max_slew -violators}
+set slew_swaps 0
+foreach line [split $text \n] {
+  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins $pin_name]
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    if {[catch {sta::sta_to_db_inst [get_cells -of_objects $driver]} inst] || $inst eq "NULL"} continue
+    if {![swappable $inst]} continue
+    set twin [slvt_twin [$inst getMaster]]
+    if {$twin ne ""} {
+      swap_to $inst $twin
+      incr slew_swaps
     }
   }
 }
-set n_by_cells [dict size $changed]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || [dict exists $changed $name]} continue
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set changed $name 1
+puts "ECO slew: $slew_swaps drivers to SLVT"
+puts "ECO: [dict size $::original] cells swapped to SLVT in all"
+set out [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+dict for {name master} $::original {
+  puts $out "$name [$master getName] [[[$block findInst $name] getMaster] getName]"
+}
+close $out
+
+# PIN SHAPES
+# The kit forbids M4 and M5 shapes whose narrow side is an even multiple of
+# the minimum width (M4.W.3, M5.W.3). Pins drawn 0.048 um wide broke it on
+# the stream pins of run R2. Each such pin is narrowed about its centre,
+# which is where the router's via lands, so no wire changes.
+set n_pins 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set width [$layer getWidth]
+      set dx [expr {[$box xMax] - [$box xMin]}]
+      set dy [expr {[$box yMax] - [$box yMin]}]
+      set narrow [expr {min($dx, $dy)}]
+      if {$narrow <= $width || $narrow % $width != 0 || ($narrow / $width) % 2 != 0} continue
+      if {$dy < $dx} {
+        set mid [expr {([$box yMin] + [$box yMax]) / 2}]
+        set shape [list [$box xMin] [expr {$mid - $width / 2}] [$box xMax] [expr {$mid + $width / 2}]]
+      } else {
+        set mid [expr {([$box xMin] + [$box xMax]) / 2}]
+        set shape [list [expr {$mid - $width / 2}] [$box yMin] [expr {$mid + $width / 2}] [$box yMax]]
+      }
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $layer {*}$shape
+      incr n_pins
+    }
   }
 }
-puts "ECO: $n_changed_cells new, moved or resized cells on $n_by_cells nets,\
-  [expr {[dict size $changed] - $n_by_cells}] more nets with other pins, [dict size $changed] nets to reroute"
-set out [open $::env(RESULTS_DIR)/5_4_eco_nets.txt w]
-puts $out [join [dict keys $changed] \n]
-close $out
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+puts "ECO: $n_pins pin shapes narrowed"
+
+eco_report after
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
