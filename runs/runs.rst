@@ -135,10 +135,20 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - -0.917
      - +2.2
      - 0
-     - router 0; decks not run
+     - router 0; deck: 186 markers (M4.W.3, pins)
      - 124,937
      - 15,682
      - :doc:`r2_first_full_pass`
+   * - R3
+     - timing ECO on R2 (SLVT swaps, pins narrowed), GDS, full sign-off
+     - +10.1
+     - 0
+     - +2.2
+     - 0
+     - router 0; deck 0 (87 of 435 windows)
+     - 124,937
+     - 15,571 (sign-off figure)
+     - :doc:`r3_timing_eco`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the

@@ -9,8 +9,8 @@ royan_crf,exceptions,2
 royan_crf,hold_slack_ns,0.002182
 royan_crf,latency_spread_cycles,0
 royan_crf,period_ns,0.943
-royan_crf,power_mw,61.6126
-royan_crf,setup_slack_ns,-0.034938
+royan_crf,power_mw,61.6372
+royan_crf,setup_slack_ns,0.010087
 royan_crf,synth_cells,114421
 royan_crf,timed_endpoints,36166
 royan_crf,wire_length_um,640200

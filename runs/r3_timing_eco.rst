@@ -1,0 +1,149 @@
+R3: timing ECO on the routed R2, full sign-off
+==============================================
+
+R3 is the routed database of run R2 (RTL of commit ``8583d40``), repaired by
+the ECO stage of the flow (``flow/scripts/eco.tcl`` of commit ``556c546``)
+and finished again: the
+stock fill, final report and GDS steps ran in the flow variant ``eco``. The
+full sign-off then ran on it with every check, in both modes, at SS, TT and
+FF, and recorded its figures in ``runs/signoff.csv``::
+
+   make eco-stage final-stage FLOW_WORK=build/flow-r2 THREADS=8
+   signoff run signoff/royan_crf.toml -D flow=build/flow-r2 -D variant=eco --record -j 8
+
+Verdict: **SIGNOFF FAIL, 27 checks pass, electrical fails** (slew over its
+limit on 4 pins of one net at SS, in both modes). The two rows of
+``signoff/pending`` are those two items.
+
+The ECO stage
+-------------
+
+Three forms of the ECO were run on the routed R2; the third is the flow's.
+
+1. Repair with the resizer (buffers, sizing, pin swaps) with the global
+   router loaded in incremental mode. The setup repair reached -5.3 ps from
+   -34.9 ps, then stopped with GRT-0703 (no route segment at a pin's new
+   position): with routes loaded, the resizer builds buffer trees from the
+   routes read back from the database, and those miss moved pins.
+2. The same repair with the global router unloaded: setup +10.1 ps, hold
+   +10.0 ps, 217 cells added or resized, 485 nets to reroute, plus the 293
+   nets of the pins narrowed below. The global router rerouted the 778 nets
+   incrementally without error, but the detailed router's first pass visits
+   the whole die and held 35 GB at a fifth of it (20.7 GB at a tenth,
+   against 13 GB at the same point of R2's full routing), so it was
+   stopped before the machine's 48 GB ran out. A repeat with two allocator
+   arenas held the same memory at a tenth and took two and a half times as long over pin access; it
+   was stopped too.
+3. Swaps to the SLVT twin of a cell's master only (same outline, same pin
+   shapes, checked cell by cell), so that no wire changes: every cell on a
+   path under 10 ps of setup slack at the slow corner, in passes until none
+   is left, registers, clock gates, clock and hold buffers and RAMs kept; a
+   swap that leaves a fast-corner path under 1 ps of hold is undone; the
+   driver of each pin over its slew limit swapped too.
+
+Form 3 swapped 509 cells for setup in four passes (155, 9, 1 and 1
+endpoints under the margin) and one driver for slew; no swap had to be
+undone for hold. The stream and south pins, drawn 0.048 um across in R2,
+were narrowed to 0.024 um (295 pin shapes). The swap list is
+``5_4_eco_swaps.txt`` in the variant's results; most swaps are AO21x1 (62),
+BUFx6f (52), BUFx3 (49), OA211x2 (41) and BUFx2 (41).
+
+Before and after
+----------------
+
+Figures of the sign-off command, full runs on R2 and R3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - R2
+     - R3
+   * - setup, func, SS
+     - -34.9 ps, 76 of 17,931 endpoints, -0.917 ns
+     - +10.1 ps
+   * - setup, func, TT / FF
+     - +132.0 / +193.2 ps
+     - +149.3 / +196.5 ps
+   * - hold, both modes, SS / TT / FF
+     - +19.0 / +7.9 / +2.2 ps
+     - +19.0 / +7.9 / +2.2 ps
+   * - setup, shift, SS
+     - +4.74 ns
+     - +4.74 ns
+   * - slew, SS (both modes)
+     - 4 pins over, worst 0.3386 ns (limit 0.32)
+     - 4 pins over, worst 0.3386 ns (open)
+   * - slew, FF (both modes)
+     - 5 pins over, worst 0.3223 ns
+     - 0 pins over, worst 0.3194 ns
+   * - DRC deck
+     - 186 markers of M4.W.3 on the stream pins
+     - 0 (87 of 435 windows)
+   * - LVS (traced, no device extraction)
+     - 0 shorts, 0 opens of 125,196 nets
+     - 0 shorts, 0 opens of 125,196 nets
+   * - routing
+     - 0 violations, 0 opens
+     - 0 violations, 0 opens
+   * - IR drop, VDD / VSS
+     - 1.917% / 1.493%
+     - 1.917% / 1.493% (13.4 mV / 10.5 mV)
+   * - power, TT, workload run
+     - 61.61 mW
+     - 61.64 mW (leakage 1.389 mW, from 1.384)
+   * - verdict
+     - FAIL: drc, slack, electrical
+     - FAIL: electrical
+
+The excerpts are ``runs/excerpts/r3_summary.txt`` (every check's verdict
+and the quoted items) and ``runs/excerpts/r3_paths_func.rpt`` and
+``r3_paths_shift.rpt`` (the worst setup and hold path of each corner), all
+written by ``scripts/report_excerpts.py`` from the run's reports.
+
+The worst setup path at SS now runs from a staging RAM's read data to the
+dequantizer's output register (+10.1 ps). The worst hold path at FF is
+unchanged, from the row transform's ``out_info`` to the column transform's
+(+2.2 ps). The sign-off DRC deck runs on 87 sampled windows of 435; another
+draw (``--seed``) has not been run.
+
+Open item: slew at SS
+---------------------
+
+The four pins are the loads of one net in lane 0 (``lane[0].u_lane/_3349_``:
+three placement buffers and a gate input), driven by a NAND2x1 that is
+already SLVT, over long wires. A swap cannot help it: the fix is a larger
+driver or a buffer, which needs new placement and detailed routing, and the
+detailed routing of a few nets costs a whole-die pass on this database
+(form 2 above). The driver swap of the ECO cleared the five pins that were
+over at FF.
+
+Own checks on R3
+----------------
+
+- ``make check-vt-mix``: SLVT 23.3% of 124,937 cells (fill, decap and taps
+  aside), limit 25%; 22.9% before the swaps.
+- ``make report-clock-tree``: at SS, late insertion 340.3 ps minimum,
+  375.9 ps mean, 439.9 ps maximum, skew 99.6 ps over 8,556 registers and 8
+  RAMs (94.4 ps over the registers alone); at FF, 201.9 / 221.7 / 281.2 ps,
+  skew 79.2 ps.
+- ``make report-lane-loops``: lane loop slack at SS 225.7 ps (lane 0),
+  252.7, 247.4 and 275.6 ps, with 48.5 to 106.4 ps of wire delay read from
+  the final SPEF. The R2 figures (370.8 to 393.3 ps with no wire delay) came
+  from a timer without parasitics; the report now fails in that case, as it
+  did when run on R2 with the former loading script.
+- ``make scan-sim`` on the final netlist: 8,556 flops in 8 chains of 1,069 to
+  1,070, every chain shifts its pattern to its ``scan_out``: SCAN SIM PASS.
+
+What the next runs should attack
+--------------------------------
+
+- The slew at SS: a slew margin in the flow's repairs (the misses are 4 to
+  6% over, on nets that global-route estimates put under the limit), or a
+  buffer ECO once detailed routing of a few nets no longer costs a whole-die
+  pass.
+- Hold repair added 10,189 buffers in R2, because gated and ungated branches
+  of the tree are 80 to 250 ps apart and the RAM inputs need 50 ps of hold.
+- A rebuild from this commit draws the pins 0.024 um across from the
+  floorplan on; R2 and R3 drew them at 0.048 um and R3 narrowed them in the
+  ECO stage, so a rebuild will not repeat R2's routing to the wire.

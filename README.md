@@ -13,20 +13,27 @@ the SS corner.
 Run R2 after detailed routing (GDS, signal layers M2 to M7 with the power
 straps on M5 to M7). The blank areas are the RAMs, which are empty cells in
 the GDS: the two staging RAMs in the middle third against the north and
-south edges, and the six segment-buffer RAMs in the east third. The placed
+south edges, and the six segment-buffer RAMs in the east third. R3 changed
+no wire of it, only cells' threshold flavour and the pin shapes. The placed
 picture with the units coloured is [doc/images/placed.png](doc/images/placed.png)
 (run P3). `make routed-picture` draws the routed one from the final GDS.
 
-**Status: not signed off.** The RTL is frozen at commit `8583d40`. Its first
-full pass (run R2) is routed with no router violation and streamed to GDS.
-The sign-off command's function, logic, placement, grid, macro, parasitic,
-corner, clock, constraint and exception checks pass on it. Setup at SS
-misses by 34.9 ps on 76 endpoints and slew is over on nine pins. Hold is met
-at every corner in both modes. The
-routing, antenna, power, IR, DRC, LVS and record checks have not yet run on
-R2. Function figures come from commit `8583d40`; flow figures from run R2 on
-that commit's RTL with the hooks of commit `ec7ecfc` (run records in
-[runs/](runs/runs.rst), report excerpts in [runs/excerpts/](runs/excerpts)).
+**Status: not signed off.** The full sign-off of run R3 ends in SIGNOFF
+FAIL with 27 checks passing and one failing: electrical, where 4 pins of
+one net in lane 0 are over the 0.32 ns slew limit at SS (by up to
+18.6 ps), in both modes. That item is the whole of
+[signoff/pending](signoff/pending). Setup and hold are met at every corner
+in both modes, and DRC, LVS, routing, IR drop and power pass.
+
+R3 is the routed R2 (RTL of commit `8583d40`, hooks of commit `ec7ecfc`)
+after the timing ECO stage of commit `556c546` (510 cells swapped to
+their SLVT twins, pins narrowed) and the stock finishing steps. Function
+figures come from commit `8583d40`; flow and sign-off figures from the full
+sign-off run on R3 (run records in [runs/](runs/runs.rst), report excerpts
+in [runs/excerpts/](runs/excerpts), figures in
+[runs/signoff.csv](runs/signoff.csv)). A rebuild from this commit draws the
+pins 0.024 um across from the floorplan on, where R2 drew them at 0.048 um
+and R3 narrowed them, so its routing will not repeat R2's to the wire.
 
 RTL freeze: commit `8583d40`. From then on an RTL change needs a reason from
 a report, a review finding or a failing test, recorded with it. The outline is
@@ -36,24 +43,36 @@ the frozen RTL's synthesis.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 943 ps, slack >= 0 | routed, extracted: -34.9 ps WNS, 76 of 17,931 endpoints, -0.917 ns (open) | R2, `signoff run --only slack` |
-| hold at FF | slack >= 0 | routed: +2.2 ps at FF, +19.0 ps at SS, both modes | R2, `signoff run --only slack` |
+| core clock, setup at SS with OCV | 943 ps, slack >= 0 | +10.1 ps at SS (R2 before the ECO: -34.9 ps, 76 endpoints); +149.3 ps TT, +196.5 ps FF | R3, `signoff run` |
+| hold at FF | slack >= 0 | +2.2 ps at FF, +7.9 ps TT, +19.0 ps SS, both modes | R3, `signoff run` |
 | throughput | at most 31.5 cycles per 8x8 area | 31.50 (25.20 with five lanes) | bench `workload` |
 | latency | at most 64 cycles, identical for every segment | 57 on every counted segment of every run | bench, all runs |
-| parse lanes | one symbol per cycle, no exception | single-cycle loop, no exception in either SDC; routed loop slack 370.8 to 393.3 ps, own report not yet checked against sign-off paths (its wire delays read 0) | R2, `make report-lane-loops` |
-| SLVT share | at most 25% of cells | 22.9% of 124,937 cells, routed | R2, `make check-vt-mix` |
+| parse lanes | one symbol per cycle, no exception | single-cycle loop, no exception in either SDC; routed loop slack 225.7 to 275.6 ps at SS with extracted wires | R3, `make report-lane-loops` |
+| SLVT share | at most 25% of cells | 23.3% of 124,937 cells, routed | R3, `make check-vt-mix` |
 | outline | 2:1 rectangle, 54% starting utilization | core 281.664 x 141.48 um (1.991:1), 53.44% | R2, `make check-floorplan` |
-| cells | about 50,000 (estimate) | 114,429 synthesized, 124,937 routed (fill and taps aside) | R2 |
-| RAMs | two 64x256, six 256x64 | 7,326 um2 of RAMs, all eight placed | R2 |
-| modes | func and scan shift at 100 MHz | both timed routed at SS, TT and FF; shift setup +4.74 ns or more, hold met | R2 |
-| scan | 8 chains, about equal | 8 chains of 1,069 to 1,070 flops, shift simulation passes on the netlist after global route | R2, `make scan-sim` |
+| cells | about 50,000 (estimate) | 114,429 synthesized, 124,937 routed (fill and taps aside) | R3 |
+| RAMs | two 64x256, six 256x64 | 7,326 um2 of RAMs, all eight placed | R3 |
+| modes | func and scan shift at 100 MHz | both signed off at SS, TT and FF; shift setup +4.74 ns or more, hold met | R3, `signoff run` |
+| scan | 8 chains, about equal | 8 chains of 1,069 to 1,070 flops; the shift simulation passes on the final netlist | R3, `make scan-sim` |
+| clock tree | one tree from `clk`, skew and insertion reported | late insertion 340.3 to 439.9 ps at SS, skew 99.6 ps (94.4 ps over registers) | R3, `make report-clock-tree` |
 | reset | no control output unknown after reset | passes (four-state Icarus run) | `make reset-x` |
-| static IR drop | at most 3% per rail | not run on R2 (open) | |
-| DRC, LVS | clean | router: 0 violations; DRC and LVS decks not run on R2 (open) | R2 |
-| mutants | 26 of 30, 14 of 20 control | passed (four survivors, see doc/verification.rst) | R2 logic run |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | R2 logic run |
-| logic sign-off | netlist equal to synthesis and RTL | size, structure, crossings, equiv, gatesim, rtl pass | R2 logic run |
-| slew | Liberty limits | 4 pins over at SS (by up to 19 ps), 5 at FF (by up to 2 ps) (open) | R2, `signoff run --only electrical` |
+| static IR drop | at most 3% per rail | VDD 1.917% (13.4 mV), VSS 1.493% (10.5 mV) | R3, `signoff run` |
+| power | reported | 61.64 mW at TT on the workload run, 37.3 mW of it in the RAMs | R3, `signoff run` |
+| DRC, LVS | clean | deck: 0 markers on 87 of 435 windows; LVS traced (no device deck for the kit): 0 shorts, 0 opens; router 0 violations | R3, `signoff run` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (four survivors, see doc/verification.rst) | R3, `signoff run` |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | R3, `signoff run` |
+| logic sign-off | netlist equal to synthesis and RTL | size, structure, crossings, equiv, gatesim, rtl pass | R3, `signoff run` |
+| slew | Liberty limits | 4 pins over at SS by up to 18.6 ps, both modes (open); 0 at TT and FF | R3, `signoff run` |
+
+Open, with reasons: the slew item above (its driver is already the fastest
+twin of its cell, so it needs a larger driver or a buffer with new routing;
+an ECO that reroutes even a few nets costs the detailed router a whole-die
+pass on this database, see [runs/r3_timing_eco.rst](runs/r3_timing_eco.rst)).
+Weaknesses that pass today: hold repair added 10,189 buffers in R2, because
+gated and ungated branches of the tree are 80 to 250 ps apart; the DRC deck
+ran on 87 sampled windows of 435; the rtl proof leaves 10 of 27,137 compare
+points (predictor `mean`) to random cycles; the cell count is 2.3 times the
+50,000 estimate.
 
 ## Use
 
@@ -76,7 +95,7 @@ Other targets:
 | `make function` | sign-off of design description, bench, mutants and coverage |
 | `make flow-place` | synthesis, floorplan and placement |
 | `make flow-place-report` | timing, utilization and the layout picture of the placed design |
-| `make flow-final` | the flow to GDS: clock tree, global and detailed route, fill, final reports |
+| `make flow-final` | the flow to GDS: clock tree, global and detailed route, the timing ECO (`make flow-eco`), fill, final reports |
 | `make signoff` | rebuilds to GDS, then runs the own checks and the full sign-off (`make signoff-checks` runs the checks alone) |
 | `make handoff` | GDS, LEF, netlist, SPEF, SDCs and one timing model per corner in `build/handoff/` |
 | `make reset-x`, `make scan-sim` | four-state reset run, scan shift simulation (each has a `-selftest` target) |
