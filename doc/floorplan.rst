@@ -180,9 +180,8 @@ Timing ECO
 ----------
 
 The routed database of the flow is repaired once more against its own
-extracted wires, in a flow variant of its own (``make flow-eco``, scripts
-``flow/scripts/eco.tcl`` and ``flow/scripts/eco_slew.tcl``), changing as few
-wires as it can:
+extracted wires, in a flow variant of its own (``make flow-eco``, script
+``flow/scripts/eco.tcl``), without changing any wire:
 
 - The routed wires are extracted with the kit's rules and read for both
   corners.
@@ -194,10 +193,6 @@ wires as it can:
 - A swap on a path that then holds by less than 1 ps at the fast corner is
   undone.
 - The driver of each pin over its slew limit changes to its SLVT twin.
-- Slew misses that a swap can't mend get buffers from the resizer
-  (``flow/scripts/eco_slew.tcl``). Only the new cells are legalised, and
-  only the nets whose pins changed lose their wires and are routed again;
-  the detailed router still visits the whole die in its first passes.
 - Pins whose narrow side is an even multiple of the layer's minimum width
   are narrowed about their centre, where the router's via lands.
 - The stock finishing steps (fill, final report, GDS) then run in that

@@ -43,11 +43,9 @@ flow-route: flow-grt
 
 # TIMING ECO
 # The routed base database is repaired against its own extracted wires in a
-# flow variant of its own: cells swap to their SLVT twins, which keeps every
-# wire (flow/scripts/eco.tcl), then buffers mend the slew misses that a swap
-# can't, and only their nets are rerouted (flow/scripts/eco_slew.tcl). The
-# stock finishing steps then run in that variant, whose 6_final is the
-# signed-off database. eco-stage and
+# flow variant of its own (flow/scripts/eco.tcl): cells swap to their SLVT
+# twins, which keep every wire, and the stock finishing steps then run in
+# that variant, whose 6_final is the signed-off database. eco-stage and
 # final-stage run on what the folder holds, without remaking the stages
 # before them.
 FINAL_VARIANT = eco
@@ -59,15 +57,11 @@ flow-eco: flow-route
 
 eco-stage:
 	mkdir -p $(FLOW_FINAL)
-	rm -f $(FLOW_FINAL)/5_route.odb $(FLOW_FINAL)/5_4_eco_swaps.txt $(FLOW_FINAL)/5_4_eco_swapped.odb \
-	  $(FLOW_FINAL)/6_*
+	rm -f $(FLOW_FINAL)/5_route.odb $(FLOW_FINAL)/5_4_eco_swaps.txt $(FLOW_FINAL)/6_*
 	ln -sfn ../base/5_route.odb $(FLOW_FINAL)/5_route_base.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_FINAL)/5_route.sdc
 	$(ECO_KNOBS) $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) NUM_CORES=$(THREADS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -s $(FLOW_FINAL)/5_4_eco_swapped.odb
-	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) NUM_CORES=$(THREADS) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_slew
 	test -s $(FLOW_FINAL)/5_route.odb
 
 flow-final: flow-eco

@@ -118,6 +118,41 @@ detailed routing of a few nets costs a whole-die pass on this database
 (form 2 above). The driver swap of the ECO cleared the five pins that were
 over at FF.
 
+A second attempt at the slew: R4
+--------------------------------
+
+A slew step after the swaps (commit ``e7355f3``, ``eco_slew.tcl``, taken out
+of the flow again in the commit after it) ran on R3 in the flow variant
+``eco-slew``: the resizer, with the global router unloaded, put 2 buffers on
+the lane 0 net, only those 2 cells were legalised (0.4 um at most), and the 3
+nets whose pins changed were marked for the incremental global router by
+disconnecting and reconnecting one pin. The detailed router's first passes
+swept the whole die again (49 minutes on 8 threads, 38.9 GB at its peak),
+found 105 spacing violations on M1 and M2 that R2's routing had not
+reported, and ended with none after four passes. The stock finishing steps
+then ran, and the sign-off run on R4 gave, before it was stopped:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 637 s
+           fail opens: 3 of 125198 nets open: clk (port clk on M5 at 178.764 0.200 um does not reach clkbuf_0_clk/A), lane[0].u_lane/net26975 (lane[0].u_lane/place12431/A on M1 at 71.802 19.242 um does not reach lane[0].u_lane/_7658_/B), lane[0].u_lane/net26976 (lane[0].u_lane/load_slew26977/Y on M1 at 38.053 77.526 um does not reach lane[0].u_lane/place12434/A)
+   FAIL  electrical   13 of 15 items passed, 697 s
+           pass slew/func/SS: 0 pins over; worst lane[2].u_lane/payload[43]$_DFF_P_/SE 0.3122 ns (at most 0.32)
+           fail pending/slew/func/SS: nothing fails under the pending row royan_crf:electrical:slew/func/SS: remove the row
+   FAIL  parasitics   0 of 3 items passed, 700 s
+           fail SS: 3 of 125173 loaded nets have no or partial parasitics (unrouted or open?): clk, lane\[0\].u_lane/net26975, lane\[0\].u_lane/net26976
+   PASS  slack        36 of 36 items passed, 703 s
+           pass setup/func/SS: 0.00736 ns (at least 0), ...
+
+The buffers cleared the slew (0 pins over at every corner), but the router
+left both new nets open, and the net from the ``clk`` port to the root
+buffer too, which it was never asked to touch, while reporting no
+violation. The clock arrivals of the own report fell by 60 ps at SS with the
+root net's wire missing, which shows the same open. The cause was not found
+in this session, so the step is out of the flow and R3 stays the
+signed-off candidate. Its sign-off run was stopped after these checks, and
+its figures were not recorded.
+
 Own checks on R3
 ----------------
 
@@ -139,9 +174,10 @@ What the next runs should attack
 --------------------------------
 
 - The slew at SS: a slew margin in the flow's repairs (the misses are 4 to
-  6% over, on nets that global-route estimates put under the limit), or a
-  buffer ECO once detailed routing of a few nets no longer costs a whole-die
-  pass.
+  6% over, on nets that global-route estimates put under the limit), so
+  that the next full run leaves no slew to mend after routing; or a buffer
+  ECO once the opens of R4 are understood (the router's handling of the
+  ``clk`` port net and of nets marked by a reconnected pin).
 - Hold repair added 10,189 buffers in R2, because gated and ungated branches
   of the tree are 80 to 250 ps apart and the RAM inputs need 50 ps of hold.
 - A rebuild from this commit draws the pins 0.024 um across from the

@@ -149,6 +149,16 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 124,937
      - 15,571 (sign-off figure)
      - :doc:`r3_timing_eco`
+   * - R4
+     - slew buffers on R3, 3 nets rerouted; left 3 nets open (clk among them)
+     - +7.4
+     - 0
+     - +2.2
+     - 0
+     - router 0; LVS: 3 opens
+     - 124,939
+     - 
+     - :doc:`r3_timing_eco`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the

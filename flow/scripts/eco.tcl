@@ -14,8 +14,11 @@
 # Registers, clock gates, clock and hold buffers and the RAMs are left as
 # they are. Pins whose narrow side is an even multiple of the layer's
 # minimum width are narrowed (the kit's M4.W.3 and M5.W.3). The result is
-# 5_4_eco_swapped.odb; eco_slew.tcl then mends what a swap can't and writes
 # the variant's 5_route.odb, from which the stock finishing steps run.
+#
+# An earlier form of this stage added and resized cells and rerouted their
+# nets; its detailed routing of 778 nets visited the whole die and took
+# 35 GB at a fifth of its first pass, so it was given up (run R3 record).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_base.odb 5_route.sdc
@@ -205,4 +208,4 @@ foreach bterm [$block getBTerms] {
 puts "ECO: $n_pins pin shapes narrowed"
 
 eco_report after
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_swapped.odb
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

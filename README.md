@@ -65,9 +65,12 @@ the frozen RTL's synthesis.
 | slew | Liberty limits | 4 pins over at SS by up to 18.6 ps, both modes (open); 0 at TT and FF | R3, `signoff run` |
 
 Open, with reasons: the slew item above (its driver is already the fastest
-twin of its cell, so it needs a larger driver or a buffer with new routing;
-an ECO that reroutes even a few nets costs the detailed router a whole-die
-pass on this database, see [runs/r3_timing_eco.rst](runs/r3_timing_eco.rst)).
+twin of its cell, so it needs a larger driver or a buffer with new routing).
+Two attempts are recorded in [runs/r3_timing_eco.rst](runs/r3_timing_eco.rst):
+driver swaps, which cleared the FF misses only, and buffers with a reroute
+of three nets (run R4), which cleared the slew but left those nets and the
+`clk` port net open, with no router violation; that step is not in the
+flow.
 Weaknesses that pass today: hold repair added 10,189 buffers in R2, because
 gated and ungated branches of the tree are 80 to 250 ps apart; the DRC deck
 ran on 87 sampled windows of 435; the rtl proof leaves 10 of 27,137 compare
