@@ -148,9 +148,14 @@ The buffers cleared the slew (0 pins over at every corner), but the router
 left both new nets open, and the net from the ``clk`` port to the root
 buffer too, which it was never asked to touch, while reporting no
 violation. The clock arrivals of the own report fell by 60 ps at SS with the
-root net's wire missing, which shows the same open. The cause was not found
-in this session, so the step is out of the flow and R3 stays the
-signed-off candidate. Its sign-off run was stopped after these checks, and
+root net's wire missing, which shows the same open. In the final DEF of
+R4 the ``clk`` route has lost its last stretch to the port: the M4 run
+from x = 167.148 um and the M5 and M6 steps down onto the port pin at
+x = 178.764 um, which R3 still has, are gone, with nothing in their place.
+The port pin is one of those narrowed by the ECO, so the router's new look
+at its access is the likely trigger; why it dropped the stretch and the two
+new nets without a violation was not found in this session, so the step is
+out of the flow and R3 stays the sign-off candidate. Its sign-off run was stopped after these checks, and
 its figures were not recorded.
 
 Own checks on R3

@@ -21,7 +21,7 @@ picture with the units coloured is [doc/images/placed.png](doc/images/placed.png
 **Status: not signed off.** The full sign-off of run R3 ends in SIGNOFF
 FAIL with 27 checks passing and one failing: electrical, where 4 pins of
 one net in lane 0 are over the 0.32 ns slew limit at SS (by up to
-18.6 ps), in both modes. That item is the whole of
+18.6 ps), in both modes. Its two rows (mode func and mode shift) are the whole of
 [signoff/pending](signoff/pending). Setup and hold are met at every corner
 in both modes, and DRC, LVS, routing, IR drop and power pass.
 
