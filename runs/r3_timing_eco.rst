@@ -104,8 +104,10 @@ written by ``scripts/report_excerpts.py`` from the run's reports.
 The worst setup path at SS now runs from a staging RAM's read data to the
 dequantizer's output register (+10.1 ps). The worst hold path at FF is
 unchanged, from the row transform's ``out_info`` to the column transform's
-(+2.2 ps). The sign-off DRC deck runs on 87 sampled windows of 435; another
-draw (``--seed``) has not been run.
+(+2.2 ps). The sign-off DRC deck runs on 87 sampled windows of 435. A second
+draw (``signoff run --only drc --seed 2 -D flow=build/flow-r2 -D
+variant=eco``) passed too, with 0 markers on its 87 windows; the two draws
+together do not cover the die.
 
 Open item: slew at SS
 ---------------------

@@ -58,7 +58,7 @@ the frozen RTL's synthesis.
 | reset | no control output unknown after reset | passes (four-state Icarus run) | `make reset-x` |
 | static IR drop | at most 3% per rail | VDD 1.917% (13.4 mV), VSS 1.493% (10.5 mV) | R3, `signoff run` |
 | power | reported | 61.64 mW at TT on the workload run, 37.3 mW of it in the RAMs | R3, `signoff run` |
-| DRC, LVS | clean | deck: 0 markers on 87 of 435 windows; LVS traced (no device deck for the kit): 0 shorts, 0 opens; router 0 violations | R3, `signoff run` |
+| DRC, LVS | clean | deck: 0 markers on 87 of 435 windows, and 0 on a second draw (`--seed 2`); LVS traced (no device deck for the kit): 0 shorts, 0 opens; router 0 violations | R3, `signoff run` |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (four survivors, see doc/verification.rst) | R3, `signoff run` |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | R3, `signoff run` |
 | logic sign-off | netlist equal to synthesis and RTL | size, structure, crossings, equiv, gatesim, rtl pass | R3, `signoff run` |
@@ -73,7 +73,8 @@ of three nets (run R4), which cleared the slew but left those nets and the
 flow.
 Weaknesses that pass today: hold repair added 10,189 buffers in R2, because
 gated and ungated branches of the tree are 80 to 250 ps apart; the DRC deck
-ran on 87 sampled windows of 435; the rtl proof leaves 10 of 27,137 compare
+ran on two draws of 87 sampled windows of 435, which do not cover the die;
+`make handoff` has not been run; the rtl proof leaves 10 of 27,137 compare
 points (predictor `mean`) to random cycles; the cell count is 2.3 times the
 50,000 estimate.
 
