@@ -177,6 +177,16 @@ Own checks on R3
 - ``make scan-sim`` on the final netlist: 8,556 flops in 8 chains of 1,069 to
   1,070, every chain shifts its pattern to its ``scan_out``: SCAN SIM PASS.
 
+Hand-off views
+--------------
+
+The timing views and the abstract LEF of ``make handoff`` were written from
+R3 by the target's own commands (``do-generate_abstract`` of the variant
+``eco``, one session for ``CORNERS=slow`` and one for ``CORNERS=fast``); the
+target itself, which rebuilds to GDS first, was not run. The fast view has
+its own delays: the rise from ``clk`` to ``m_axis_tvalid`` is 570 to 802 ps
+over the load table in the slow view and 335 to 441 ps in the fast one.
+
 What the next runs should attack
 --------------------------------
 

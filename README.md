@@ -74,7 +74,10 @@ flow.
 Weaknesses that pass today: hold repair added 10,189 buffers in R2, because
 gated and ungated branches of the tree are 80 to 250 ps apart; the DRC deck
 ran on two draws of 87 sampled windows of 435, which do not cover the die;
-`make handoff` has not been run; the rtl proof leaves 10 of 27,137 compare
+`make handoff` itself, which rebuilds first, has not been run (its timing
+views and LEF were written from R3 by the same commands, one corner a
+session: clock to `m_axis_tvalid` 570 ps in the slow view, 335 ps in the
+fast one); the rtl proof leaves 10 of 27,137 compare
 points (predictor `mean`) to random cycles; the cell count is 2.3 times the
 50,000 estimate.
 
