@@ -57,3 +57,9 @@ max = 64
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0                                # identical for every segment
+
+# OUTLINE
+# Fixed at RTL freeze: 288.144 x 147.96 um die (2:1), 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 42634.0
