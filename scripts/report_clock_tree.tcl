@@ -26,6 +26,48 @@ foreach inst [$block getInsts] {
 }
 set ram_masters [lsort -unique $ram_masters]
 
+# The clock gate above a sink, found through the tree's buffers, or the
+# port for an ungated sink.
+set gate_of_net {}
+proc clock_gate_of {iterm} {
+  global gate_of_net
+  set net [$iterm getNet]
+  set path {}
+  set gate port
+  while {$net ne "NULL"} {
+    if {[dict exists $gate_of_net [$net getName]]} {
+      set gate [dict get $gate_of_net [$net getName]]
+      break
+    }
+    lappend path [$net getName]
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gate [$driver getName]
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set gate [$driver getName]
+      break
+    }
+    set net [$input getNet]
+  }
+  foreach name $path {
+    dict set gate_of_net $name $gate
+  }
+  return $gate
+}
+
+set gated_late {}
 set early {registers {} RAMs {}}
 set late {registers {} RAMs {}}
 set missing {}
@@ -40,6 +82,7 @@ foreach pin [all_registers -clock_pins] {
   set group [expr {[[[$pin instance] cell] name] in $ram_masters ? "RAMs" : "registers"}]
   dict lappend early $group [expr {[$early_path arrival] * 1e12}]
   dict lappend late $group [expr {[$late_path arrival] * 1e12}]
+  dict lappend gated_late [clock_gate_of [sta::sta_to_db_pin $pin]] [expr {[$late_path arrival] * 1e12}]
 }
 
 proc spread {values} {
@@ -68,6 +111,14 @@ foreach group {registers RAMs all} {
   lassign [spread [dict get $late $group]] late_min late_mean late_max
   puts $report [format "%-10s %6d  %8.1f %8.1f %8.1f  %8.1f %8.1f %8.1f  %7.1f" $group $count \
     $early_min $early_mean $early_max $late_min $late_mean $late_max [expr {$late_max - $late_min}]]
+}
+puts $report ""
+puts $report "late arrival by clock gate, registers and RAMs"
+puts $report [format "%-40s %6s  %8s %8s %8s  %7s" gate sinks min mean max spread]
+foreach gate [lsort [dict keys $gated_late]] {
+  lassign [spread [dict get $gated_late $gate]] low mean high
+  puts $report [format "%-40s %6d  %8.1f %8.1f %8.1f  %7.1f" $gate [llength [dict get $gated_late $gate]] \
+    $low $mean $high [expr {$high - $low}]]
 }
 close $report
 report_clock_latency -digits 1 >> $report_file
