@@ -73,9 +73,8 @@ Testbench runs
 
 Every run checks the output beats in order against the model, AXI4-Stream
 stability on both ports, idle ports in every cycle of reset, no unknown
-control output after reset, and the latency of every segment whose output was
-ready from its terminating beat to its first output beat. A watchdog ends a
-run that stops moving.
+control output after reset, and the latency of every segment (see Latency
+below). A watchdog ends a run that stops moving.
 
 .. list-table::
    :header-rows: 1
@@ -84,9 +83,10 @@ run that stops moving.
      - stimulus
      - covers
    * - ``workload``
-     - back-to-back input, output always ready; prints
-       ``FIGURE cycles_per_area`` and ``FIGURE latency_cycles``
-     - throughput, DR3
+     - back-to-back input, output always ready; prints a ``SEGMENT`` line
+       for every segment, ``FIGURE cycles_per_area`` and
+       ``FIGURE latency_cycles``
+     - throughput, DR3, latency of every segment
    * - ``widths``
      - back-to-back, output ready
      - DR4, DR8
@@ -121,6 +121,45 @@ run that stops moving.
 ``make bench-lanes5`` repeats ``workload`` and ``widths`` with
 ``LANES`` = 5 (DR3).
 
+Latency
+-------
+
+The bench counts a segment's latency from the cycle in which its terminating
+beat is transferred to the cycle in which its first output beat is
+transferred, and prints one line for each segment, for example::
+
+   SEGMENT 2 width 256 last_in 3026 first_out 3083 latency 57
+
+Cycles are counted from the start of the run, and the width is taken from
+the segment's number of output beats. A segment counts when
+``m_axis_tready`` stayed high from its terminating beat to its first output
+beat, and its latency must then be ``LATENCY``. The input takes a
+terminating beat only when the segment's last block can enter a free lane in
+the next cycle, so the specification's free-lane condition holds for every
+transferred terminating beat, and the bench does not track it.
+
+In ``workload`` every segment must count. A segment that sees the output
+stalled, is cut by reset or never completes fails the run. We checked this
+once by hand on a copy of the bench whose workload run has random output
+ready, which fails on segments 0 and 2. The other runs stall the output or
+reset on purpose, and print their affected segments as not counted. In the
+run of the function checks below, 65 segments count over all runs, each at
+57 cycles, and 14 do not.
+
+The workload's six segments of W = 256 all counted before this became a
+rule, so its stimulus is unchanged and the throughput figure stays 31.50
+cycles per area (4032 cycles for 128 areas in segments 2 to 5).
+
+``scripts/latency_segments.py`` turns a workload log into the table in
+``runs/latency_segments.rst``, and stops on a log without ``BENCH PASS``, an
+unknown line or a missing segment. The committed table was written from the
+function checks' own workload log::
+
+   signoff run signoff/royan_crf.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/function
+   python3 scripts/latency_segments.py build/signoff/function/bench/run.test=workload.log runs/latency_segments.rst
+
+It gives 57 cycles for each of the six segments.
+
 RTL assertions
 --------------
 
@@ -134,27 +173,54 @@ Mutants
 -------
 
 The sign-off mutant check runs on every landing, and its draw follows the
-RTL. Four mutants survive the bench on the RTL with the output queue's reset
-fix (``make function`` on commit ``8583d40``):
+RTL. The bench catches 28 of 30 mutants over all modules and 18 of 20 in
+control logic, against bars of 26 and 14 (``make function`` on commit
+``8583d40``, and the same with the bench's per-segment latency lines in
+``build/signoff/h1-function``). Four mutants survive:
 
 - The predictor's clip with its lower bound changed from ``value < 0`` to
   ``value < 1``. A value of exactly 0 then takes the clip branch and returns
   0, which is what the unclipped branch returns, so the mutant is equivalent.
 - The predictor's ``mean`` register loaded in every cycle of its clock gate
-  instead of only after a bottom luma block. The gate opens for the bottom
-  luma block and for the chroma block that follows it, and no luma block
-  comes between the two, so ``total`` and therefore ``mean`` are the same at
-  both loads. We know of no port-visible effect.
-- The column pass's clock-gate enable with ``rst`` inverted. The gate then
-  runs in every cycle outside reset. The registers behind it have no reset,
-  and the predictor reads them only after both versions have clocked them
-  alike, so only power changes.
+  instead of only after a luma bottom block. The gate also opens in the
+  cycle before each CbCr block and in reset. No luma block comes between the
+  bottom block and its CbCr block, so the extra load before the CbCr block
+  repeats the value. A load in reset does change ``mean``, but the register
+  is loaded again before the next CbCr block uses it. We know of no
+  port-visible effect.
+- The column pass's clock-gate enable with ``rst`` inverted. The gate is
+  then off in reset and on in every other cycle. The registers behind it have
+  no reset, and the predictor reads them only after both versions have
+  clocked them alike, so only power changes.
 - The raster's ``width_known`` flag no longer cleared at the end of a drain.
   It only feeds the rule that decides when a terminating beat may be taken,
   and the width it keeps belongs to the bank's earlier segment. The
   specification leaves the acceptance cycle of that beat open, and the bench
   sees no change in data or latency. We have not shown that no width
   sequence can make it visible at the ports.
+
+The second and third break rules of the specification (when ``mean`` is
+loaded, and when the column pass's gate is on), but the sign-off bench cannot
+test them. It must look only at the ports, which the design check holds it
+to, and the mutant runs simulate a flattened netlist of the mutated RTL in
+which these signals have no names. So we check both in a run of our own.
+``tb/royan_crf_probe_tb.sv`` wraps the sign-off bench, as it is, in a top of
+its own and adds two checks by hierarchical name:
+
+- the column pass's clock-gate enable is high exactly in reset and in the
+  two cycles of each block that enters the column pass
+- the predictor's ``mean`` changes only at the edge that ends the cycle
+  after a luma bottom block enters the predictor
+
+``make bench-probe`` runs every bench test with these checks on the RTL, and
+all ten pass. ``make bench-probe-selftest`` applies each of the two mutants
+to a copy of the RTL with a patch from ``tb/selftest/`` and must see the run
+fail with its check's message. The gate check fires in the first reset
+cycle, where the mutated gate is off, and the mean check in the first reset,
+where the mutated register loads. A copy of the gate check that only looks
+for an enable outside reset and blocks also fires on that mutant, from cycle
+12 of ``workload`` on. This run does not count for the sign-off score, so
+both mutants stay listed as survivors there.
 
 An earlier survivor, the lost reset of the raster's drained-beat count, is
 caught since ``reset_c`` follows its W = 256 segment with a W = 8 segment

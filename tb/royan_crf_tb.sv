@@ -86,6 +86,7 @@ module royan_crf_tb;
   gap_mode_t    gap_mode = GAP_NONE;
   ready_mode_t  ready_mode = READY_ALWAYS;
   int           stall_from = NEVER;        // output beat count at which m_axis_tready is held low
+  bit           count_every = 1'b0;        // every segment must give its latency
 
   // RESULTS
   int           errors = 0;
@@ -521,6 +522,7 @@ module royan_crf_tb;
 
   task automatic report_case(input bit cut);
     int    cycles;
+    int    beats;
     string outcome;
 
     outcome = cut ? "cut by reset" : "done";
@@ -529,10 +531,16 @@ module royan_crf_tb;
     for (int k = 0; k < seg_total; k++) begin
       if (k < first_seen && k < term_seen) begin
         cycles = first_cycle[k] - term_cycle[k];
-        if (stalled[k])
+        beats = (k + 1 < seg_total ? seg_first[k + 1] : out_total) - seg_first[k];
+        if (beats % 12 != 0)
+          error($sformatf("segment %0d has %0d output beats, not 12 lines", k, beats));
+        if (stalled[k]) begin
           note($sformatf("LATENCY segment %0d not counted: output stalled (%0d cycles)", k, cycles));
-        else begin
-          note($sformatf("LATENCY segment %0d %0d", k, cycles));
+          if (count_every)
+            error($sformatf("segment %0d of the sustained run saw the output stalled", k));
+        end else begin
+          note($sformatf("SEGMENT %0d width %0d last_in %0d first_out %0d latency %0d",
+                         k, beats * 8 / 12, term_cycle[k], first_cycle[k], cycles));
           if (latency_count == 0 || cycles < latency_min)
             latency_min = cycles;
           if (latency_count == 0 || cycles > latency_max)
@@ -541,7 +549,7 @@ module royan_crf_tb;
           if (cycles != LATENCY)
             error($sformatf("segment %0d latency %0d cycles, expected %0d", k, cycles, LATENCY));
         end
-      end else if (cut)
+      end else if (cut && !count_every)
         note($sformatf("LATENCY segment %0d not counted: cut by reset", k));
       else
         error($sformatf("segment %0d never completed", k));
@@ -592,6 +600,7 @@ module royan_crf_tb;
     int   beats;
     real  per_area;
 
+    count_every = 1'b1;
     finish_case();
     if (seg_total < 6) begin
       error("the workload needs at least 6 segments");
