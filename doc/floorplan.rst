@@ -10,28 +10,40 @@ depend on instance numbering.
 Outline
 -------
 
-The core is sized from synthesis at 54% starting utilization:
+The core is sized from synthesis at 54% starting utilization. It was set
+from the synthesis of run S4 (14,070 um2 of cells, 53.69%) and is fixed from
+RTL freeze on. The frozen RTL (commit ``8583d40``), synthesized in run R2,
+fills it as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - standard cells after synthesis, four lanes
-     - 14,583 um2
+   * - standard cells after synthesis, four lanes (run R2)
+     - 114,421 cells, 13,971 um2
    * - RAMs, 2 x 33.25 x 46.8 + 6 x 16.72 x 42.0
      - 7,326 um2
    * - core needed at 54%
-     - 40,571 um2
-   * - core, 524 rows by 2,640 sites
-     - 285.12 x 141.48 um (40,339 um2, 2.015:1, 54.31%)
+     - 39,438 um2
+   * - core, 524 rows of 5,216 sites
+     - 281.664 x 141.48 um (39,850 um2, 1.991:1, 53.44%)
    * - die, 3.24 um (12 rows) around the core
-     - 291.60 x 147.96 um
+     - 288.144 x 147.96 um (42,634 um2)
 
 The core height is a number of rows that is 4 modulo 8, which puts every RAM
 pin on an M4 track in both orientations. The core width is a multiple of
-0.108 um. The outline is fixed from RTL freeze on. Swapping the flops to scan
-flops and the repairs of placement add about 5% of cell area on top.
+0.108 um. The 53.44% counts the synthesized cells and the RAMs against the
+core, as ``make check-floorplan`` does (run R2, which passes within one point
+of 54%). The die area is also a goal of the sign-off limits, at most
+42,634 um2.
+
+The cell area grows after synthesis. The floorplan step removes 246 unused
+instances and adds tie and tap cells, and every flop becomes the larger scan
+flop (624 um2 more), so the floorplan database of run R2 holds 14,675 um2 of
+cells, 55.2% of the core with the RAMs. Hold repair adds most of the rest
+(10,189 buffers in run R2). The sign-off of run R3 counts 124,937 placed
+cells of 15,571 um2, 57.7% of the core with the RAMs.
 
 Macros
 ------
@@ -80,9 +92,10 @@ Pins
 
 Every pin is one minimum width (0.024 um) across and 0.4 um deep. The kit
 forbids M4 and M5 shapes whose narrow side is an even multiple of the
-minimum width (M4.W.3, M5.W.3); run R2 drew its pins 0.048 um across and the
+minimum width (M4.W.3, M5.W.3). Run R2 drew its pins 0.048 um across and the
 DRC deck flagged them, so the ECO stage narrows such pins on a database
-drawn before the change.
+drawn before the change. In run R3 it narrowed 295 pin shapes, and the deck
+then found no marker on either of its two draws of 87 windows (of 435).
 
 No signal uses a layer above M7.
 
@@ -107,19 +120,45 @@ Power grid
 The RAMs' supply rails on M4 are reached from the M5 straps that cross them.
 The M6 to M7 vias use a cut pitch of 0.34 um by 0.08 um to keep the deck's
 via spacing. The chip's M8 straps are assumed to cross the block every 30 um
-for each rail and to feed it at every crossing with our M7 straps. Static IR
-drop is judged by the sign-off command with the RAMs at 1.5 mW (256x64) and
-2.0 mW (64x256), against 3% of the supply on each rail. It has not been run
-yet.
+for each rail (VDD from 7.5 um and VSS from 22.5 um above the south edge)
+and to feed it at every crossing with our M7 straps. That gives 70 feed
+points for VDD and 75 for VSS, which ``scripts/ir_sources.tcl`` writes from
+the floorplan database into the sign-off configuration.
+
+Static IR drop is judged by the sign-off command at the power of the
+workload run at TT, against 3% of the supply on each rail. The RAMs count
+with their Liberty power plus the specification's 1.5 mW (256x64) and
+2.0 mW (64x256) each. The full sign-off of run R3 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - static drop
+     - worst point
+   * - VDD
+     - 1.917% (13.4 mV)
+     - segment-buffer RAM ``u_raster/g_ram[2]``, north row, at (276.544, 123.888) um
+   * - VSS
+     - 1.493% (10.5 mV)
+     - segment-buffer RAM ``u_raster/g_ram[5]``, south row, at (276.544, 24.456) um
+
+The power of the same run is 61.64 mW at TT on the workload run. The RAMs
+take 37.3 mW of it (24.3 mW from their Liberty views and the 13.0 mW added
+above), and the standard cells 24.3 mW (7.5 mW in the clock network). The
+RAMs have only typical, abstract views, so the power and the IR drop are
+estimates. The activity comes from a simulation without cell delays, so
+glitch power is left out.
 
 Clocks
 ------
 
 There is one clock, ``clk``, entering at the south edge. Each lane, the
-transform, the predictor and the raster logic have their own clock gate
-(``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``). The tree is built after
-detailed placement by the flow's tree builder with these choices
-(``flow/scripts/cts_pre.tcl`` and ``cts_post.tcl``):
+dequantizer, both transform passes, the predictor and the raster logic have
+their own clock gates (``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``),
+11 in all, because the dequantizer and the predictor have two each. The tree
+is built after detailed placement by the flow's tree builder with these
+choices (``flow/scripts/cts_pre.tcl`` and ``cts_post.tcl``):
 
 - ``BUFx12_ASAP7_75t_L`` only, so the tree is LVT and every stage has the
   same drive.
@@ -138,7 +177,14 @@ detailed placement by the flow's tree builder with these choices
 
 The clock gates sit above their own subtrees, so a gate's clock pin is
 earlier than the registers by the depth of its subtree. Its enable path
-loses that time, which repair covers.
+loses that time, which repair covers. The gated and ungated branches end 80
+to 250 ps apart, and hold repair added 10,189 buffers in run R2 to cover
+that.
+
+In run R3 (``make report-clock-tree``) the late insertion delay at SS is
+340.3 to 439.9 ps, with 99.6 ps of skew over the 8,556 registers and the 8
+RAMs (94.4 ps over the registers alone). At FF it is 201.9 to 281.2 ps, with
+79.2 ps of skew.
 
 Timing modes
 ------------
@@ -153,28 +199,73 @@ Timing modes
    * - ``func``
      - ``flow/constraints/func.sdc``
      - 943 ps
-     - ``scan_en`` = 0 at sign-off; free in the flow so shift paths get hold
-       repair
+     - ``scan_en`` = 0 at sign-off, free in the flow
    * - ``shift``
      - ``flow/constraints/shift.sdc``
      - 10 ns
      - ``scan_en`` = 1
 
-Both modes use 28 ps of setup and 8 ps of hold uncertainty, 5% derates on
-cells and nets, and 10% on the RAMs, whose only view is typical. Port
-budgets count from the mean clock arrival: 424 ps on the west stream and
-``rst_n``, 377 ps on the east stream. The scan ports take half the shift
-period. There is no multicycle or false path. The parse-lane loop is a
-single-cycle path.
+The flow reads only the func constraints, and mode shift is timed at
+sign-off. Both modes use 28 ps of setup and 8 ps of hold uncertainty, 5%
+derates on cells and nets, and 10% on the RAMs, whose only view is typical.
+Port budgets count from the mean clock arrival. They are 424 ps on the west
+stream and ``rst_n`` and 377 ps on the east stream, in both modes. The scan
+ports take the budget of ``rst_n`` in mode func and half the shift period in
+mode shift.
+
+The parse-lane loop is a single-cycle path with no exception. Its routed
+slack at SS is 225.7 to 275.6 ps over the four lanes (run R3,
+``make report-lane-loops``).
+
+Exception on ``scan_en``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints hold one path exception, and only the flow reads it. When
+``SIGNOFF_MODE`` is not set, ``func.sdc`` sets:
+
+.. code-block:: tcl
+
+   set_false_path -setup -from [get_ports scan_en]
+
+In mode func ``scan_en`` is constant at 0, so its paths carry no
+transition at the functional clock. The port drives the SE pins of the
+8,556 scan flops and the test enables of the 11 clock gates. Timed at
+943 ps, setup repair would build a fast buffer tree across the whole die for
+a signal that changes only between shift and capture, which the tester
+drives at the 100 MHz of mode shift.
+
+The exception is narrow:
+
+- It applies in the flow only. At sign-off ``SIGNOFF_MODE`` is set, and
+  mode func holds ``scan_en`` at 0 by case analysis instead. Mode shift
+  holds it at 1 and times the shift paths at its own 10 ns period.
+- It removes setup only, and only on paths that start at this one port.
+  Hold on the same paths is still timed in the flow and repaired where it
+  fails.
+- It is not a multicycle path. No path between registers within ``clk`` is
+  relaxed, and the scan paths between flops keep their setup and hold
+  checks.
+
+The sign-off of run R3 reads no false or multicycle path in either mode,
+and its two exceptions are the two case analyses. Because ``scan_en`` is a
+constant in both sign-off modes, the switch of ``scan_en`` itself between
+shift and capture is not timed at sign-off.
+
+The exception came with commit ``ec7ecfc``, after the synthesis of run R2.
+The flow carries the constraints copied at synthesis through placement, so
+in R2 the exception took effect from the clock tree on, where the
+constraints are read again.
 
 Scan
 ----
 
 Every flop is swapped to the kit's ``SDFH`` scan flop of the same drive after
-the floorplan. After global placement the flops are ordered by location into
-8 chains of equal length, from ``scan_in[i]`` to ``scan_out[i]``. The kit's
-scan flop has only QN, so each chain inverts. The RAMs are not in the
-chains.
+the floorplan, 8,556 flops in run R2. After global placement the flops are
+ordered by location into 8 chains of 1,069 or 1,070 flops, from
+``scan_in[i]`` to ``scan_out[i]``. The kit's scan flop has only QN, so each
+chain inverts. The RAMs are not in the chains. On the final netlist of run
+R3, ``make scan-sim`` shifts a pattern through every chain to its
+``scan_out``.
 
 Timing ECO
 ----------
@@ -196,6 +287,15 @@ extracted wires, in a flow variant of its own (``make flow-eco``, script
 - Pins whose narrow side is an even multiple of the layer's minimum width
   are narrowed about their centre, where the router's via lands.
 - The stock finishing steps (fill, final report, GDS) then run in that
-  variant, whose ``6_final`` is the signed-off database.
+  variant, whose ``6_final`` is the database that sign-off judges.
 
-The SLVT share stays under the specification's 25% (``make check-vt-mix``).
+In run R3 the stage swapped 509 cells for setup in four passes and one
+driver for slew, undid no swap for hold, and narrowed 295 pin shapes. Setup
+at SS went from -34.9 ps to +10.1 ps. Four pins of one lane 0 net stay over
+the slew limit at SS, by up to 18.6 ps, because their driver is already
+SLVT and only a larger driver or a buffer with new routing can mend them.
+A buffer step tried on R3 (run R4) left nets open and is not part of the
+stage.
+
+The SLVT share stays under the specification's 25%. It is 23.3% of 124,937
+cells in run R3, from 22.9% before the swaps (``make check-vt-mix``).

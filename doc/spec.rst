@@ -312,6 +312,147 @@ Architecture
 ``LANES`` is a parameter of ``crf_pkg``, 4 or 5. It is set by the define
 ``CRF_LANES`` when given, else 4.
 
+Planned size
+~~~~~~~~~~~~
+
+The block was estimated at about 50,000 cells with four lanes (18,000 in
+the lanes, 20,000 in the transform, 12,000 in the rest). The synthesis of
+run R2, on the frozen RTL of commit ``8583d40``, gives 114,421 standard cells
+of 13,971 um2 beside the eight RAMs, 2.3 times the estimate. Layout adds
+about 10,500 cells, nearly all of them hold buffers (10,189 in run R2), and
+the routed block of run R3 has 124,937 cells. We keep the function and four
+lanes, so these are the planned sizes.
+
+Synthesis is hierarchical, and every unit has its own count:
+
+.. list-table:: Cells after synthesis, run R2
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells
+     - area (um2)
+     - share
+   * - input
+     - ``u_input``
+     - 2,037
+     - 249
+     - 1.8%
+   * - configuration
+     - ``u_config``
+     - 1,209
+     - 163
+     - 1.1%
+   * - dispatch
+     - ``u_dispatch``
+     - 250
+     - 32
+     - 0.2%
+   * - parse lanes
+     - ``lane[0..3].u_lane``
+     - 18,984 (4 x 4,746)
+     - 2,288
+     - 16.6%
+   * - staging
+     - ``u_staging``
+     - 4,741
+     - 595
+     - 4.1%
+   * - dequantizer
+     - ``u_dequant``
+     - 16,970
+     - 1,988
+     - 14.8%
+   * - row pass
+     - ``u_idct_row``
+     - 31,383
+     - 4,086
+     - 27.4%
+   * - column pass
+     - ``u_idct_col``
+     - 11,748
+     - 1,369
+     - 10.3%
+   * - predictor
+     - ``u_cfl``
+     - 17,931
+     - 2,138
+     - 15.7%
+   * - tile-to-raster
+     - ``u_raster``
+     - 6,813
+     - 717
+     - 6.0%
+   * - output
+     - ``u_output``
+     - 2,339
+     - 344
+     - 2.0%
+   * - reset and top level
+     - ``u_reset``, port buffers
+     - 16
+     - 2
+     - 0.0%
+   * - total
+     -
+     - 114,421
+     - 13,971
+     - 100%
+
+A unit's cells include its clock gates. Areas are standard-cell areas
+without the RAMs, and shares are of the 114,421 cells.
+
+The lanes came out close to the estimate (18,984 cells against 18,000). Four
+is the smallest lane count the specification accepts, so the excess is not
+in the lane count. Nearly all of it is in the back chain (dequantizer, both
+transform passes and predictor), with 78,032 cells, 68% of the block. The
+two transform passes have 43,131 cells against the 20,000 estimated. The
+dequantizer and the predictor add 34,901, while the estimate gave 12,000 to
+all units besides the lanes and the transform. The back chain takes a whole
+block in each stage. The cycle budget gives the last block of a segment one
+cycle in the dequantizer, two in each transform pass and one in the
+predictor, and leaves 7 cycles to the latency limit. At four lanes a block
+arrives only every 10.5 cycles, so the back chain is idle most of the time.
+A row pass that took one row per cycle and a column pass that took one
+column per cycle would add about 2 + 6 = 8 cycles, more than the margin.
+
+- The dequantizer scales all 32 levels of a block in one cycle, with 32
+  multipliers of a 14-bit level by the 7-bit scale (radix-4 Booth, four
+  partial products each). Each coefficient also has two 15-bit comparisons
+  against the clip limits of the scale. Most of its 749 flops are the
+  512-bit coefficient register, and the Booth digits are kept in eight
+  copies to bound their fan-out.
+- The row pass, the largest unit, transforms all four rows at once. For each
+  row and each sample pair n and 7 - n, the even and the odd part are
+  carry-save sums of the coefficients times the basis constants, and each
+  constant is one to four shifted copies of the coefficient. That makes 32
+  trees with 336 copies of 25 bits. The carry-save sums are registered
+  between its two stages (1,466 of its 1,852 flops), and the second stage
+  holds the butterflies and 16 carry-propagate adders of 25 bits.
+- The column pass forms four 4-point columns per cycle, in two cycles per
+  block. Each of its 16 outputs is one carry-save tree of eight shifted
+  24-bit copies and a constant, followed by a 24-bit adder. It has 37% of
+  the cells of the row pass, because each output sums four products instead
+  of eight and no carry-save sum is registered.
+- The predictor forms the CbCr correction of all 32 samples in one cycle.
+  Each sample has a product of the 4-bit scale and the 11-bit difference
+  between its 2x2 average and the mean, rounded and added to the offset
+  term, and then a clipped addition of the residual. Eight four-input
+  adders form the averages and a 16-input adder the mean. Its 940 flops hold
+  the 16 averages, the mean, the 32 bases of 12 bits and the 320-bit output
+  register.
+- The other units have 17,405 cells together. Staging (4,741) selects two
+  256-bit words from four lanes and keeps the 64-entry flop file of scales
+  and bank bits. Tile-to-raster (6,813) places the words of a block into
+  three RAMs per step and forms the write and drain addresses.
+
+Synthesis already inserts 8,403 buffers, and the block has 8,671 flops
+against about 7,000 estimated, 3,927 of them in the back chain. The size
+check of the sign-off counts 106,010 cells without buffers and ties, against
+its bar of 150,000 (1.5 times the 100,000 of the sign-off limits), and
+passes (run R3). The cell area is 13,971 um2 against about 6,000 um2
+estimated, which sets the core at 39,850 um2 (:doc:`floorplan`).
+
 Input acceptance
 ~~~~~~~~~~~~~~~~
 
@@ -437,7 +578,9 @@ Dequantizer, transform and predictor
 One block at a time, in a fixed pipeline: dequantizer, the row pass over all
 four rows, the column pass over all eight columns, then the predictor. The
 predictor keeps the 2x2 averages of the area's luma blocks and their mean,
-which are complete before the area's CbCr block arrives.
+which are complete before the area's CbCr block arrives. The mean register
+is loaded only at the end of the cycle after a luma bottom block enters the
+predictor, and it holds in every other cycle, reset included.
 
 Tile-to-raster
 ~~~~~~~~~~~~~~
@@ -510,7 +653,9 @@ Clocks, reset and test
 
 There is one clock, ``clk``. Each lane, the transform, the predictor and the
 raster logic sit behind their own clock gate (``crf_clock_gate``, test
-enable ``scan_en``). Every clock gate is on while its unit is in reset.
+enable ``scan_en``). Every clock gate is on while its unit is in reset. The
+column pass's gate is on only then and in the two cycles that each block
+spends in the column pass.
 
 ``rst_n`` is active low and synchronous. It is registered at the south edge
 and reaches every unit through one more register stage. If rst_n is first
