@@ -68,7 +68,12 @@ export POST_GLOBAL_PLACE_TCL = $(ROYAN_FLOW)/scripts/scan_stitch.tcl
 # The RAM clock pins are taken off the clock net before the tree and hung
 # on its leaves after it. Timing is repaired after the tree with the port
 # budgets read again, so the stock repair inside the tree step is skipped.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# With the stock limit of 60% of the sinks on either side of a split, R2's
+# tree fed west registers from an east tap through a 150 um wire and a
+# buffer that the tree's repair added. A limit of 75% and a buffer every
+# 50 um keep each branch short and alike.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+  -distance_between_buffers 50 -clustering_unbalance_ratio 0.75
 export PRE_CTS_TCL = $(ROYAN_FLOW)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(ROYAN_FLOW)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -83,6 +88,12 @@ export FASTROUTE_TCL = $(ROYAN_FLOW)/scripts/route_layers.tcl
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 10
 
+# On R2, pins over 250 ps of slew at global route had up to 16% more slew
+# once extracted, and one net ended 6% over the 320 ps limit. Slew and load
+# are repaired to 15% under their limits to cover that error.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
+
 # FINAL REPORT
 # Static IR drop is judged by the sign-off command with the chip's feed
 # points. The flow's own analysis feeds every top strap, so it is skipped.
@@ -91,4 +102,4 @@ export GND_NETS_VOLTAGES =
 
 # RUN
 export WORK_HOME ?= $(ROYAN_ROOT)/build/flow
-export NUM_CORES = 4
+export NUM_CORES = 8

@@ -20,8 +20,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
   # In the flow scan_en is free but still constant in this mode, so its
-  # setup paths to the 9,000 scan enables are not repaired at this period.
-  # Mode shift times them at 10 ns.
+  # setup paths to the 8,567 scan and clock-gate test enables are not
+  # repaired at this period. Both sign-off modes hold scan_en constant, so
+  # these paths are timed in neither.
   set_false_path -setup -from [get_ports scan_en]
 }
 

@@ -1,25 +1,3 @@
-# Timing ECO on the routed database, without rerouting.
-#
-# Reads the routed base database (linked into the ECO variant's results as
-# 5_route_base.odb), extracts its wires with the kit's rules and reads them
-# for both corners. It then swaps cells to their SLVT twins, which have the
-# same outline and the same pin shapes, so that no wire changes:
-#
-# - setup: every cell on a path that misses the slow corner by less than
-#   ECO_SETUP_MARGIN (ps) and is not yet SLVT, pass by pass;
-# - hold: a swap that leaves a fast-corner path under ECO_HOLD_FLOOR (ps) is
-#   undone;
-# - slew: the driver of a pin over its slew limit.
-#
-# Registers, clock gates, clock and hold buffers and the RAMs are left as
-# they are. Pins whose narrow side is an even multiple of the layer's
-# minimum width are narrowed (the kit's M4.W.3 and M5.W.3). The result is
-# the variant's 5_route.odb, from which the stock finishing steps run.
-#
-# An earlier form of this stage added and resized cells and rerouted their
-# nets; its detailed routing of 778 nets visited the whole die and took
-# 35 GB at a fifth of its first pass, so it was given up (run R3 record).
-
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_base.odb 5_route.sdc
 set_thread_count $::env(NUM_CORES)
@@ -52,8 +30,9 @@ foreach corner {slow fast} {
 eco_report before
 
 # SWAPS
-# A cell may change to the SLVT twin of its master only if both have the
-# same size and the same pin shapes.
+# Cells on near-critical paths change to the SLVT twin of their master. A
+# twin qualifies only with the same size and the same pin shapes, so that no
+# wire changes and the stock finishing steps can follow without routing.
 proc pin_shapes {master} {
   set shapes {}
   foreach mterm [$master getMTerms] {
@@ -81,10 +60,11 @@ proc slvt_twin {master} {
   return $twin
 }
 
+# Registers, clock gates, the clock network and hold buffers stay as they are.
 proc swappable {inst} {
   set master [$inst getMaster]
   set name [$inst getName]
-  if {[$master isBlock]} { return 0 }
+  if {[$master isBlock] || [$inst isDoNotTouch]} { return 0 }
   if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} { return 0 }
   if {[regexp {(^|/)(hold|clkbuf|delaybuf|ram_clkbuf)} $name]} { return 0 }
   return 1
@@ -132,6 +112,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
 eco_report setup
 
 # HOLD
+# A swap that leaves a fast-corner path under the hold floor is undone.
 set hold_floor $::env(ECO_HOLD_FLOOR)
 for {set pass 1} {$pass <= 8} {incr pass} {
   set ends [find_timing_paths -path_delay min -group_path_count 5000 \
