@@ -157,34 +157,78 @@ There is one clock, ``clk``, entering at the south edge. Each lane, the
 dequantizer, both transform passes, the predictor and the raster logic have
 their own clock gates (``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``),
 11 in all, because the dequantizer and the predictor have two each. The tree
-is built after detailed placement by the flow's tree builder with these
-choices (``flow/scripts/cts_pre.tcl`` and ``cts_post.tcl``):
+is built after detailed placement by the flow's tree builder, and
+``flow/scripts/cts_pre.tcl`` and ``cts_post.tcl`` shape it before and after.
+
+Tree builder settings:
 
 - ``BUFx12_ASAP7_75t_L`` only, so the tree is LVT and every stage has the
   same drive.
 - Clock wires estimated on M5 (19 ohm/um) instead of the platform's clock
   average (51 ohm/um), and routed on M4 to M7.
-- The RAM clock pins are taken off the clock net before the tree is built,
-  because the builder would otherwise put them on a macro tree of their own
-  that is clocked well before the registers. After the tree each RAM gets
-  its own ``BUFx12`` beside its clock pin, driven from the tree net above the
-  leaf of the nearest register that is not behind a clock gate. The RAM is
-  then clocked in every cycle, like a leaf of the register tree.
+- A buffer every 50 um, and up to 75% of the sinks on either side of a
+  split. With the builder's own limit of 60%, the tree of run R2 fed a group
+  of west registers from a tap 150 um to the east, through a buffer that the
+  builder's clock-net repair added, and those registers came about 60 ps
+  after the rest.
+
+The builder balances each gated subtree against the ungated one by the
+delay buffers it puts above the clock gates. In run R3 the mean late
+arrival of every clock gate's registers lay within 15 ps of the ungated
+registers' mean (380.9 ps at SS), so the gates themselves cost little skew.
+The register skew of R2 and R3 (94.4 ps at SS in R3) came from single
+branches: the long west branch above, and registers that the builder hangs
+on a net that also drives tree buffers, which arrive one level early.
+
+After the tree:
+
+- Each register on a net that also drives tree buffers moves to the nearest
+  leaf net below the same clock gate.
+- Each RAM gets its own ``BUFx12`` beside its clock pin, hung on the
+  ungated tree, so that the RAM is clocked in every cycle. Its arrival is
+  chosen as described below.
+- The scan chains keep their flops but are reordered so that flops on one
+  leaf net follow each other. A scan link between two leaves sees their
+  skew as a hold requirement.
+- Every net and cell of the clock network is marked ``dont_touch``, so the
+  later timing repairs buffer and resize data paths only, and every clock
+  buffer is one that the tree step placed and sized.
 - The constraints are read again once the tree exists, so that port budgets
   count from the registers' mean clock arrival, and setup and hold are
   repaired with the built clocks at the SS and FF corners, hold with a
   10 ps margin.
 
-The clock gates sit above their own subtrees, so a gate's clock pin is
-earlier than the registers by the depth of its subtree. Its enable path
-loses that time, which repair covers. The gated and ungated branches end 80
-to 250 ps apart, and hold repair added 10,189 buffers in run R2 to cover
-that.
+RAM clock arrival
+~~~~~~~~~~~~~~~~~
 
-In run R3 (``make report-clock-tree``) the late insertion delay at SS is
-340.3 to 439.9 ps, with 99.6 ps of skew over the 8,556 registers and the 8
-RAMs (94.4 ps over the registers alone). At FF it is 201.9 to 281.2 ps, with
-79.2 ps of skew.
+A RAM clocked earlier gains setup on its read paths and hold on its write
+paths, and loses setup on its write paths. Every RAM input needs 50 ps of
+hold at every corner, so the write paths get hold buffers, and a buffer
+that adds hold slack takes the same time from the setup slack of the path
+through it. Moving the RAM clock earlier by its hold deficit therefore costs
+no write setup, and only a move beyond that trades write setup for read
+setup. For each RAM, with the slacks taken on the placed database right
+after the tree (RAM buffer beside the nearest leaf, before any repair):
+
+.. math::
+
+   a = \max\left(0,\; h_m - h_w,\; \frac{s_w - s_r}{2}\right)
+
+where ``s_r`` and ``s_w`` are the worst read and write setup slacks, ``h_w``
+the worst write hold slack and ``h_m`` the 10 ps hold margin. The RAM's
+buffer is then hung on the tree net, among the three nets above that leaf,
+whose arrival comes closest to the first arrival less ``a``. The flow
+prints each RAM's slacks, the arrival at every candidate net and the choice
+in the tree step's log.
+
+In run R5 the segment-buffer RAMs read into the output registers with over
+280 ps to spare and missed write setup by 85 to 125 ps before repair, with
+14 to 31 ps of hold deficit, so their target is earlier by that deficit
+only. For five of the six no candidate net came closer to it than the first
+one, so they stay beside their leaf. The staging RAMs missed read setup by
+42 to 57 ps with over 180 ps of write setup, so their targets are 112 and
+119 ps earlier, and the chosen nets come within 28 and 34 ps of them.
+The figures are in the run record.
 
 Timing modes
 ------------
@@ -216,6 +260,21 @@ mode shift.
 The parse-lane loop is a single-cycle path with no exception. Its routed
 slack at SS is 225.7 to 275.6 ps over the four lanes (run R3,
 ``make report-lane-loops``).
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Slew and load are repaired to 15% under the library limits, before and
+after global routing (``SLEW_MARGIN`` and ``CAP_MARGIN``). The margin comes
+from the error of the global-route estimate in run R2: of the 256 input
+pins with over 250 ps of slew on the estimate, the extracted slew at SS was
+up to 16% higher (median 2%), and the one net that ended over the 320 ps
+limit (4 pins at 338.6 ps in R2 and R3) was at 298 ps on the estimate.
+Pins that the estimate put lower can be off by more (up to 55%, from 205 to
+317 ps), but all of them ended under the limit. A margin of 15% puts the
+repair target at 272 ps, which covers the worst error seen above 250 ps.
+The load margin follows the slew margin, since the same wire estimate
+drives both. Hold is repaired with a 10 ps margin at FF.
 
 Exception on ``scan_en``
 ~~~~~~~~~~~~~~~~~~~~~~~~

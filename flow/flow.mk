@@ -15,31 +15,49 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 .PHONY: flow-synth flow-floorplan flow-place flow-ci flow-place-report \
-  flow-cts flow-grt flow-route flow-eco eco-stage flow-final final-stage handoff routed-picture check-floorplan check-floorplan-selftest
+  flow-cts flow-grt flow-route flow-eco eco-stage flow-final final-stage routed-picture check-floorplan check-floorplan-selftest
+
+# STAGE REUSE
+# ORFS redoes a stage when a source is newer than its outputs, which a fresh
+# checkout makes true of every stage, and never for a changed hook script.
+# Each stage is keyed instead by the content of what it reads: before a
+# stage runs, unchanged stages are kept and dated in order, and the first
+# changed stage and all after it are cleared.
+ECO_KNOBS = ECO_SETUP_MARGIN=10 ECO_HOLD_FLOOR=1
+FLOW_STAGES = $(PYTHON) scripts/flow_stages.py --work $(FLOW_WORK) \
+  --setting "DONT_USE_CELLS=$(FLOW_DONT_USE)" --setting "$(ECO_KNOBS)"
 
 flow-synth:
+	$(FLOW_STAGES) prepare
 	$(ORFS) synth
+	$(FLOW_STAGES) record synth
 
 flow-floorplan: flow-synth
+	$(FLOW_STAGES) prepare
 	$(ORFS) floorplan
-
-# Placement ends with a setup repair on placement parasitics, which ORFS
-# keeps as a separate step.
-FLOW_PLACED_REPAIRED = 3_6_place_repair_timing.odb
+	$(FLOW_STAGES) record floorplan
 
 flow-place: flow-floorplan
-	$(ORFS) place place_repair_timing
+	$(FLOW_STAGES) prepare
+	$(ORFS) place
+	$(FLOW_STAGES) record place
 
 # The tree is built on the detailed placement, and its own step repairs
 # setup and hold with the built clocks.
-flow-cts: flow-floorplan
+flow-cts: flow-place
+	$(FLOW_STAGES) prepare
 	$(ORFS) cts
+	$(FLOW_STAGES) record cts
 
 flow-grt: flow-cts
+	$(FLOW_STAGES) prepare
 	$(ORFS) grt
+	$(FLOW_STAGES) record grt
 
 flow-route: flow-grt
+	$(FLOW_STAGES) prepare
 	$(ORFS) route
+	$(FLOW_STAGES) record route
 
 # TIMING ECO
 # The routed base database is repaired against its own extracted wires in a
@@ -50,40 +68,28 @@ flow-route: flow-grt
 # before them.
 FINAL_VARIANT = eco
 FLOW_FINAL = $(FLOW_WORK)/results/asap7/royan_crf/$(FINAL_VARIANT)
-ECO_KNOBS = ECO_SETUP_MARGIN=10 ECO_HOLD_FLOOR=1
 
 flow-eco: flow-route
-	$(MAKE) --no-print-directory eco-stage
+	$(FLOW_STAGES) prepare
+	$(FLOW_STAGES) built eco || $(MAKE) --no-print-directory eco-stage
+	$(FLOW_STAGES) record eco
 
 eco-stage:
 	mkdir -p $(FLOW_FINAL)
 	rm -f $(FLOW_FINAL)/5_route.odb $(FLOW_FINAL)/5_4_eco_swaps.txt $(FLOW_FINAL)/6_*
 	ln -sfn ../base/5_route.odb $(FLOW_FINAL)/5_route_base.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_FINAL)/5_route.sdc
-	$(ECO_KNOBS) $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) NUM_CORES=$(THREADS) run \
+	$(ECO_KNOBS) $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $(FLOW_FINAL)/5_route.odb
 
 flow-final: flow-eco
-	$(MAKE) --no-print-directory final-stage
+	$(FLOW_STAGES) prepare
+	$(FLOW_STAGES) built final || $(MAKE) --no-print-directory final-stage
+	$(FLOW_STAGES) record final
 
 final-stage:
-	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) NUM_CORES=$(THREADS) do-finish do-gds
-
-# HAND-OFF VIEWS
-# Each timing model is written in a session with one corner loaded, because
-# with both loaded the fast model takes the slow clock-to-output.
-HANDOFF = $(CURDIR)/build/handoff
-HANDOFF_VIEWS = 6_final.gds 6_final.v 6_final.sdc 6_final.spef \
-  royan_crf.lef royan_crf_slow.lib royan_crf_fast.lib
-
-handoff: flow-final
-	for corner in slow fast; do \
-	  $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-generate_abstract CORNERS=$$corner || exit 1; \
-	done
-	mkdir -p $(HANDOFF)
-	cd $(FLOW_FINAL) && cp $(HANDOFF_VIEWS) $(HANDOFF)/
-	cp flow/constraints/func.sdc flow/constraints/shift.sdc $(HANDOFF)/
+	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-finish do-gds
 
 # LAYOUT PICTURE
 # doc/images/routed.png is made from the final GDS by this target.
@@ -100,7 +106,12 @@ flow-ci: flow-floorplan
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
 	  CI_ODB=$(FLOW_PLACED_ODB) CI_REPORT_DIR=$(FLOW_WORK)/ci
 
+# The placement report reads the database after the setup repair that ORFS
+# keeps as a step of its own, outside the flow's stages.
+FLOW_PLACED_REPAIRED = 3_6_place_repair_timing.odb
+
 flow-place-report: flow-place
+	$(ORFS) place_repair_timing
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report \
 	  REPORT_DIR=$(FLOW_WORK)/place_report REPORT_DB=$(FLOW_PLACED_REPAIRED)
 	klayout -zz -r flow/scripts/layout_picture.py \
@@ -190,6 +201,27 @@ report-lane-loops-selftest:
 	  echo "report_lane_loops passed a clock with 900 ps of uncertainty"; exit 1; \
 	fi
 	grep -x 'FAIL lane 0 loop slack -[0-9.]* ps' $(OWN_CHECKS)/selftest/lane_loops.log
+
+# The worst setup and hold path of each unit's group, ports included, at
+# the slow corner.
+.PHONY: report-path-groups report-path-groups-selftest
+
+report-path-groups:
+	$(OWN_TIMING) RUN_SCRIPT=$(CURDIR)/scripts/report_path_groups.tcl RUN_LOG_NAME_STEM=path_groups \
+	  CORNERS=slow TIMING_ODB=$(OWN_ODB) OWN_CHECKS=$(OWN_CHECKS)
+
+# With 900 ps of setup uncertainty the input port paths fail setup, and
+# the report must fail for that reason.
+report-path-groups-selftest:
+	mkdir -p $(OWN_CHECKS)/selftest
+	printf 'source %s\nset_clock_uncertainty -setup 900 [get_clocks clk]\n' \
+	  $(CURDIR)/flow/constraints/func.sdc > $(OWN_CHECKS)/selftest/path_groups_late_clock.sdc
+	if $(OWN_TIMING) RUN_SCRIPT=$(CURDIR)/scripts/report_path_groups.tcl RUN_LOG_NAME_STEM=path_groups_selftest \
+	    CORNERS=slow TIMING_ODB=$(OWN_ODB) SDC_FILE=$(OWN_CHECKS)/selftest/path_groups_late_clock.sdc \
+	    OWN_CHECKS=$(OWN_CHECKS)/selftest > $(OWN_CHECKS)/selftest/path_groups.log; then \
+	  echo "report_path_groups passed a clock with 900 ps of uncertainty"; exit 1; \
+	fi
+	grep -x 'FAIL input ports setup slack -[0-9.]* ps' $(OWN_CHECKS)/selftest/path_groups.log
 
 own-checks: check-vt-mix report-clock-tree report-lane-loops
 
