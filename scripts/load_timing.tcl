@@ -29,15 +29,6 @@ foreach pin [get_pins -of_objects [get_nets [$clock_net getName]]] {
 }
 set clock_tree [expr {$port_sinks == 0}]
 
-# CONSTRAINTS
-# Neither report times a port, so the port budgets stay on the ideal clock
-# edge. The SDC is read before the parasitics because port loads set after
-# a SPEF are not timed until it is read again.
-read_sdc $::env(SDC_FILE)
-if {$clock_tree} {
-  set_propagated_clock [all_clocks]
-}
-
 # PARASITICS
 # The flow writes its SPEF beside the final database. A routed database
 # without a current SPEF is extracted with the kit's rules, and a placed
@@ -51,7 +42,6 @@ foreach net [$block getNets] {
   }
 }
 if {[file readable $spef] && [file mtime $spef] >= [file mtime $::env(TIMING_ODB)]} {
-  read_spef $spef
   set parasitics "SPEF [file tail $spef]"
 } elseif {$routed} {
   # The extraction stays in the database until it is written and read
@@ -59,12 +49,35 @@ if {[file readable $spef] && [file mtime $spef] >= [file mtime $::env(TIMING_ODB
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   file mkdir $::env(OWN_CHECKS)
-  set extracted [file join $::env(OWN_CHECKS) extracted_$corner.spef]
-  write_spef $extracted
-  read_spef $extracted
+  set spef [file join $::env(OWN_CHECKS) extracted_$corner.spef]
+  write_spef $spef
   set parasitics "extracted with [file tail $::env(RCX_RULES)]"
 } else {
+  # Clock wires are estimated on M5, as the flow builds and repairs the tree.
   source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "placement estimate, no routing"
+  set_wire_rc -clock -layer M5
+  set spef ""
+  set parasitics "placement estimate, clock wires as M5, no routing"
 }
+
+proc load_parasitics {} {
+  if {$::spef eq ""} {
+    estimate_parasitics -placement
+  } else {
+    read_spef $::spef
+  }
+}
+
+load_parasitics
+
+# CONSTRAINTS
+# The SDC is read as at sign-off, on the wires and with a built tree
+# propagated, so that the port budgets count from the registers' mean clock
+# arrival. Port loads set after the parasitics are not timed until these
+# are loaded again.
+set ::clock_tree_built $clock_tree
+read_sdc $::env(SDC_FILE)
+if {$clock_tree} {
+  set_propagated_clock [all_clocks]
+}
+load_parasitics

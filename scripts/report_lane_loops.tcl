@@ -27,6 +27,8 @@ proc path_detail {text} {
   set section before
   set previous ""
   set cells {}
+  set masters {}
+  set delays {}
   set cell_delay 0.0
   set wire_delay 0.0
   set points 0
@@ -40,12 +42,14 @@ proc path_detail {text} {
     } elseif {$section eq "points"} {
       if {[regexp {^\s+(-?[0-9.]+)\s+data arrival time$} $line -> arrival]} {
         set section after
-      } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]\s+(\S+)/\S+\s+\(\S+\)$} $line -> delay time instance]} {
+      } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]\s+(\S+)/\S+\s+\((\S+)\)$} $line -> delay time instance master]} {
         if {!$points} {
           set launch $time
         } elseif {$instance eq $previous} {
           set cell_delay [expr {$cell_delay + $delay}]
           lappend cells $instance
+          lappend masters $master
+          lappend delays $delay
         } else {
           set wire_delay [expr {$wire_delay + $delay}]
         }
@@ -69,8 +73,12 @@ proc path_detail {text} {
 
   # The launch register's clock to output arc counts as cell delay, but
   # the register is not counted among the cells.
+  set listed {}
+  foreach instance [lrange $cells 1 end] master [lrange $masters 1 end] delay [lrange $delays 1 end] {
+    lappend listed [list $instance $master $delay]
+  }
   return [dict create start $start end $end slack $slack \
-    cells [expr {[llength [lsort -unique $cells]] - 1}] \
+    cells [expr {[llength [lsort -unique $cells]] - 1}] listed $listed \
     cell_delay $cell_delay wire_delay $wire_delay]
 }
 
@@ -78,12 +86,14 @@ proc path_detail {text} {
 set clocking [expr {$clock_tree ? "propagated clock" : "ideal clock, no tree"}]
 set report [open $report_file w]
 puts $report "worst lane loop paths, setup at $corner, $clocking, parasitics: $parasitics"
+puts $report "database: $::env(TIMING_ODB)"
 puts $report "cells exclude both registers, cell delay includes clock to output, times in ps"
 puts $report ""
-puts $report [format "%-5s %8s %6s %11s %11s  %s" lane slack cells "cell delay" "wire delay" "start -> end"]
+puts $report [format "%-5s %8s %6s %11s %11s  %-8s  %s" lane slack cells "cell delay" "wire delay" "ends at" "start -> end"]
 
 set failures {}
 set paths ""
+set cell_lines ""
 foreach lane [lsort -integer [dict keys $lanes]] {
   if {![dict exists $loop $lane]} {
     lappend failures "lane $lane has no payload or offset registers"
@@ -105,9 +115,16 @@ foreach lane [lsort -integer [dict keys $lanes]] {
     lappend failures [format "lane %s: report slack %s ps, timer %.3f ps" $lane [dict get $detail slack] $timer_slack]
     continue
   }
-  puts $report [format "%-5s %8.1f %6d %11.1f %11.1f  %s -> %s" $lane [dict get $detail slack] \
+  if {![regexp {u_lane/([A-Za-z0-9_]+)} [dict get $detail end] -> end_register]} {
+    lappend failures "lane $lane: no register name in [dict get $detail end]"
+    continue
+  }
+  puts $report [format "%-5s %8.1f %6d %11.1f %11.1f  %-8s  %s -> %s" $lane [dict get $detail slack] \
     [dict get $detail cells] [dict get $detail cell_delay] [dict get $detail wire_delay] \
-    [dict get $detail start] [dict get $detail end]]
+    $end_register [dict get $detail start] [dict get $detail end]]
+  foreach cell [dict get $detail listed] {
+    append cell_lines [format "%-5s %-44s %-22s %8.1f\n" $lane {*}$cell]
+  }
   append paths "\nLANE $lane\n$text\n"
   set wire_total [expr {[info exists wire_total] ? $wire_total : 0.0}]
   set wire_total [expr {$wire_total + [dict get $detail wire_delay]}]
@@ -115,6 +132,9 @@ foreach lane [lsort -integer [dict keys $lanes]] {
     lappend failures [format "lane %s loop slack %.1f ps" $lane [dict get $detail slack]]
   }
 }
+puts $report ""
+puts $report "cells of each path between the registers, in path order, cell delay in ps"
+puts -nonewline $report $cell_lines
 puts $report $paths
 close $report
 
