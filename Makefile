@@ -12,20 +12,24 @@ MODELS := tb/models/fakeram7_64x256.sv tb/models/fakeram_256x64.sv
   scan-sim scan-sim-selftest reset-x reset-x-sim reset-x-selftest
 
 # CI ENTRY
-# The sign-off checks of the function and the flow through global placement
-# run side by side; the flow works in a folder of its own.
-CI_FLOW := FLOW_WORK=$(CURDIR)/build/ci-flow
+# The flow through global placement takes longest, so it starts first and
+# the function checks run beside it in the second job slot. Once placed,
+# the checks of the placed design run two at a time. The flow works in a
+# folder of its own and skips the ORFS metrics reports, which no check
+# reads and which leave every database as it was.
+CI_FLOW := FLOW_WORK=$(CURDIR)/build/ci-flow SKIP_REPORT_METRICS=1
 
 test ci:
-	$(MAKE) cases-check model-test
-	$(MAKE) -j2 function-checks flow-checks
+	$(MAKE) -j2 flow-checks function-checks
 
 .PHONY: function-checks flow-checks
-function-checks: function bench-lanes5 reset-x reset-x-selftest
+function-checks:
+	$(MAKE) cases-check model-test
+	$(MAKE) function bench-lanes5 reset-x reset-x-selftest bench-probe bench-probe-selftest
 
 flow-checks:
-	$(MAKE) $(CI_FLOW) flow-ci
-	$(MAKE) $(CI_FLOW) early check-floorplan check-floorplan-selftest ir-sources-check
+	$(MAKE) $(CI_FLOW) flow-ci-place
+	$(MAKE) $(CI_FLOW) flow-ci-checks early check-floorplan check-floorplan-selftest ir-sources-check
 
 # MODEL AND VECTORS
 model-test:
@@ -53,6 +57,51 @@ bench-lanes5:
 	  grep -v '^- ' build/lanes5/$$run.log | tail -1 | grep -qx 'BENCH PASS' || { echo "lanes5 $$run failed"; exit 1; }; \
 	done
 	grep -h '^FIGURE' build/lanes5/*.log
+
+# INTERNAL CHECKS
+# The sign-off bench sees only the ports, where the column pass's clock gate
+# and the predictor's mean load leave no trace. This top wraps the same bench
+# with checks on both by name, and runs every bench test on the RTL in
+# PROBE_RTL_DIR. The self-test applies each of the two mutants to a copy.
+.PHONY: bench-probe bench-probe-selftest
+PROBE_WORK ?= build/bench-probe
+PROBE_RTL_DIR ?= rtl
+PROBE_MUTANTS = column_gate mean_load
+
+bench-probe:
+	mkdir -p $(PROBE_WORK)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --top-module royan_crf_probe_tb --Mdir $(PROBE_WORK)/obj -I$(PROBE_RTL_DIR) \
+	  $(patsubst rtl/%,$(PROBE_RTL_DIR)/%,$(RTL)) $(MODELS) scripts/sim/icg_model.sv \
+	  tb/royan_crf_tb.sv tb/royan_crf_probe_tb.sv -o bench > $(PROBE_WORK)/build.log 2>&1 \
+	  || { tail -20 $(PROBE_WORK)/build.log; echo "PROBE FAIL: the bench does not build"; exit 1; }
+	runs=$$($(PYTHON) -c "import json, re; runs = json.load(open('design.json'))['bench']['plusargs']; \
+	  assert runs and all(re.fullmatch(r'\+test=\w+', run) for run in runs), runs; \
+	  print(' '.join(run[6:] for run in runs))") || exit 1; \
+	status=0; \
+	for run in $$runs; do \
+	  $(PROBE_WORK)/obj/bench +test=$$run +period_ns=0.943 > $(PROBE_WORK)/$$run.log 2>&1; \
+	  if grep -v '^- ' $(PROBE_WORK)/$$run.log | tail -1 | grep -qx 'BENCH PASS'; then \
+	    echo "probe $$run PASS"; \
+	  else \
+	    grep '^ERROR' $(PROBE_WORK)/$$run.log | head -3; echo "probe $$run FAIL"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+bench-probe-selftest:
+	for mutant in $(PROBE_MUTANTS); do \
+	  rm -rf $(PROBE_WORK)/selftest/$$mutant; \
+	  mkdir -p $(PROBE_WORK)/selftest/$$mutant; \
+	  cp -r rtl $(PROBE_WORK)/selftest/$$mutant/rtl; \
+	  patch -d $(PROBE_WORK)/selftest/$$mutant/rtl -p1 < tb/selftest/$$mutant.patch || exit 1; \
+	  if $(MAKE) --no-print-directory bench-probe PROBE_WORK=$(PROBE_WORK)/selftest/$$mutant \
+	      PROBE_RTL_DIR=$(PROBE_WORK)/selftest/$$mutant/rtl > $(PROBE_WORK)/selftest/$$mutant/check.log 2>&1; then \
+	    echo "bench-probe passed the $$mutant mutant"; exit 1; \
+	  fi; \
+	done
+	grep -m1 '^ERROR cycle [0-9]*, case [a-z_]*: column pass clock gate enable' $(PROBE_WORK)/selftest/column_gate/workload.log
+	grep -m1 '^ERROR cycle [0-9]*, case [a-z_]*: predictor mean changed' $(PROBE_WORK)/selftest/mean_load/workload.log
 
 # SCAN SHIFT
 # The netlist runs on the kit's combinational cell models, copied for each Vt
@@ -159,6 +208,7 @@ ir-sources-check:
 	diff -u signoff/royan_crf.sources.toml $(FLOW_WORK)/ir_sources.toml
 
 include flow/flow.mk
+include flow/handoff.mk
 
 clean:
 	rm -rf build/*

@@ -2,104 +2,200 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each row is a case that an earlier version of the
-plan failed, the fix that the specification now carries, and the test or run
-that covers it. Bench runs are named by their ``+test=`` argument.
+requirements and the plan. Each of them looked for one kind of failure:
+ordinary operation, limits, errors and mode changes, or the budgets. Each
+row below is a case that an earlier version of the plan failed, the fix that
+the specification now carries, and the test or run that shows the fix at
+work.
+
+Bench runs are named by their ``+test=`` argument (see :doc:`verification`).
+Their figures come from the function checks (``make function``) on the
+frozen RTL of commit ``8583d40`` with the bench of commit ``6de8238``. All
+ten runs pass there, bit-exact against the model, and each of the 65
+segments that count for latency comes out at 57 cycles. The same checks
+catch 28 of 30 mutants (18 of 20 in control logic) and reach 100% of lines
+and 99.6% of branches. The RTL's immediate assertions are compiled into
+every bench run, and one that fires ends the run without ``BENCH PASS``. The
+sign-off of run R3 also ran the ten bench runs on the synthesized and the
+final netlists, from three random initial states and from all ones, and all
+of them passed.
+
+Model tests are those of ``make model-test``. All 31 pass on commit
+``bc0303f``.
 
 First round
 -----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 6 36 8 50
 
    * - id
      - failing case
      - severity
      - fix
-     - covered by
    * - DR1
      - Staging RAM chosen by slot parity. Blocks n and n+2 loaded 16 cycles
        apart write one single-port RAM in the same cycle and a word is lost.
      - high
-     - RAM 0 holds word 0 of every block, RAM 1 word 1, address = slot; a
+     - RAM 0 holds word 0 of every block, RAM 1 word 1, address = slot. A
        lane writes both words in one cycle.
-     - ``gaps`` (block loads 8 and 16 cycles apart, bit-exact); assertion in
-       ``crf_staging`` that no RAM is read and written in one cycle
    * - DR2
      - Levels staged in scan order were treated as rows, so the row pass mixed
        rows on nearly every block.
      - high
-     - Lanes place levels at raster positions; word 0 = rows 0 and 1, word 1
-       = rows 2 and 3.
-     - model tests (single coefficient at every position, all 32
-       significant); ``coeffs``
+     - Lanes place levels at raster positions. Word 0 holds rows 0 and 1,
+       word 1 rows 2 and 3.
    * - DR3
-     - Lanes first loaded in a burst keep that phase; blocks queue at staging
+     - Lanes first loaded in a burst keep that phase. Blocks queue at staging
        and the raster writer, and isolated segments differ in latency.
      - high
-     - Loads at least 8 cycles apart; budget recounted per block; ``LATENCY``
-       derived with margin.
-     - ``workload`` from reset with back-to-back beats, latency printed for
-       every segment (LANES = 5: the bench run with ``CRF_LANES=5``, see
-       :doc:`verification`)
+     - Loads at least 8 cycles apart, budget recounted per block, and
+       ``LATENCY`` derived from it with margin.
    * - DR4
      - A narrow segment after a wide one waits for the long drain, and W = 8
        back to back exceeds 64 on every fourth segment.
      - high
      - The terminating beat waits until the other bank's drain ends before
-       this segment's drain is due; the raster writer holds a segment until
+       this segment's drain is due. The raster writer holds a segment until
        its bank has drained.
-     - ``widths`` (256, 8, 64, 8, 8, 24, 96, 168, 8, 256): identical latency,
-       bit-exact
    * - DR5
      - Configuration banks chosen by segment parity are reloaded while an
        older segment still uses them.
      - high
-     - Configuration travels with the blocks: scale looked up in the lane,
-       width and tag carried with the first block and latched per bank.
-     - ``config`` (new configuration before every segment, with random
-       back-pressure), ``backpressure``
+     - Configuration travels with the blocks. The scale is looked up in the
+       lane, and width and tag are carried with the first block and latched
+       per bank.
    * - DR6
-     - Framing by ``tlast`` deadlocks on a wrong ``tlast``; framing by count
-       misaligns later segments.
+     - Framing by ``tlast`` deadlocks on a wrong ``tlast``, and framing by
+       count misaligns later segments.
      - high
-     - Framing by count; early, late and missing ``tlast`` rules; error flag;
-       12 lines of W/8 beats always.
-     - ``framing``, ``overrun``
+     - Framing by count, with rules for early, late and missing ``tlast``,
+       an error flag, and always 12 lines of W/8 beats.
    * - DR7
-     - Reset while a clock gate is off leaves drain state stale.
+     - Reset while a clock gate is off leaves drain state stale. The same
+       happens on leaving scan shift.
      - medium
      - Every clock gate is on while its unit is in reset.
-     - ``reset`` (reset with the output stalled, a transfer in the first
-       cycle after reset); four-state simulation after reset
    * - DR8
      - Segment-buffer striping overfills a RAM (264 > 256 rows) or needs 4
        write cycles at some widths.
      - medium
      - RAM = (word + line) mod 3 with a per-line base address.
-     - ``widths`` (256, 24, 96, 8); assertion in ``crf_raster`` that no RAM
-       gets two accesses in one cycle
    * - DR9
      - The cited section gives no 4-point basis and its 7 bits are the matrix
-       scale; a model written from it would be wrong.
+       scale, so a model written from it would be wrong.
      - high
-     - The specification states the HEVC-family basis and both roundings;
-       the integration notes list it for the customer to confirm.
-     - model test against a floating-point DCT-II and hand-worked blocks
+     - The specification states the HEVC-family basis and both roundings.
+       The integration notes list it for the customer to confirm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 42 16
+
+   * - id
+     - test or run
+     - outcome
+     - run
+   * - DR1
+     - ``gaps`` (input gaps that put block loads 8 and 16 cycles apart).
+       Assertions in ``crf_staging`` that no RAM is read and written in one
+       cycle, that no two lanes write in one cycle and that no full slot is
+       written.
+     - 95 of 95 block spacings as planned. 4 segments of W = 64, 384 beats
+       bit-exact, 57 cycles each. No assertion fired.
+     - function checks
+   * - DR2
+     - Model tests of the scan order, of a single coefficient at every
+       position (luma and CbCr) and of all 32 coefficients significant.
+       ``coeffs`` (the same cases through the RTL).
+     - Model tests pass. ``coeffs``: 3 segments of W = 256, 1152 beats
+       bit-exact, 57 cycles each.
+     - ``make model-test``, function checks
+   * - DR3
+     - ``workload`` from reset with back-to-back beats, one ``SEGMENT`` line
+       per segment. ``make bench-lanes5`` repeats ``workload`` and
+       ``widths`` with ``LANES`` = 5. Assertion in ``crf_dispatch`` that
+       lane loads are at least 8 cycles apart.
+     - Four lanes: 57 cycles on all 6 segments, 31.50 cycles per area. Five
+       lanes: 57 cycles on all 6 ``workload`` and 10 ``widths`` segments,
+       25.20 cycles per area. The four-lane segments are listed in the run
+       table Latency of every workload segment.
+     - function checks, ``make bench-lanes5``
+   * - DR4
+     - ``widths`` (256, 8, 64, 8, 8, 24, 96, 168, 8, 256, output ready).
+       ``backpressure`` also sends six W = 8 segments back to back.
+     - ``widths``: 57 cycles on all 10 segments, 1344 beats bit-exact.
+       ``backpressure``: 57 cycles on each of the six W = 8 segments.
+     - function checks
+   * - DR5
+     - ``widths`` (new width, tag and scale table before each segment, output
+       ready). ``config`` (random output ready, configuration beats between
+       segments, after a first data beat and inside segments).
+       ``backpressure`` (A, B and C each with its own configuration, A's
+       drain stalled while B and C wait in staging).
+     - Bit-exact with correct tags in all three (1344, 768 and 912 beats).
+       Partly covered: staging full of W = 8 segments that each carry their
+       own configuration is not run, because the six W = 8 segments of
+       ``backpressure`` share one.
+     - function checks
+   * - DR6
+     - ``framing`` (early ``tlast`` on beat 10 of W = 256 and on a first
+       beat, late and missing ``tlast``, ``tlast`` on a configuration beat,
+       good segments after each). ``overrun`` (codes past bit 160, then a
+       good segment). Model tests of the same rules and of the overrun flag
+       at 160 and 161 bits.
+     - ``framing``: 9 segments, 984 beats bit-exact with the error flag,
+       12 lines each, 57 cycles each. ``overrun``: 5 segments, 480 beats
+       bit-exact, 57 cycles each. Model tests pass.
+     - function checks, ``make model-test``
+   * - DR7
+     - ``reset`` (reset in mid-traffic with the output stalled after 40
+       beats, a beat presented in the first cycle after reset, a second
+       reset while the output drains, then W = 256 followed by W = 8).
+       ``make reset-x`` (four-state Icarus run). ``make bench-probe`` checks
+       that the column pass's gate is on in every reset cycle.
+     - ``reset``: 7 counted segments at 57 cycles, all beats after each
+       reset bit-exact. The W = 8 segment after the second reset also comes
+       out at 57, so no drain count survives the reset. ``reset-x``:
+       ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tuser`` and ``scan_out`` are known from cycle 2 to 21 after a
+       one-cycle reset. ``bench-probe``: ten runs pass. Partly covered: leaving scan
+       shift is not run. The bench holds ``scan_en`` low and ``make
+       scan-sim`` checks shifting only. The nearest runs are ``reset-x`` and
+       the netlist runs of R3, which start from unknown or random register
+       contents, as shift would leave them, and pass after reset. The
+       probe checks the column pass's gate only.
+     - function checks, ``make reset-x``, ``make bench-probe``, R3
+   * - DR8
+     - ``widths`` (W = 256, 24, 96 and 8 among its ten). Assertions in
+       ``crf_raster`` that no RAM is written and read in one cycle, that
+       each word lands in RAM (line + word) mod 3 and that no block arrives
+       during the writes of another.
+     - 57 cycles on all 10 segments, 1344 beats bit-exact. No assertion
+       fired.
+     - function checks
+   * - DR9
+     - Model tests of 300 random blocks against a floating-point DCT-II
+       within the rounding bound, of the integer basis against the scaled
+       cosine basis, and of DC-only, single-coefficient and clipping blocks.
+       ``coeffs`` carries the transform through the RTL.
+     - Model tests pass and ``coeffs`` is bit-exact. The basis itself is our
+       statement, and its confirmation by the customer is still open (the
+       integration notes, Points to confirm).
+     - ``make model-test``, function checks
 
 Second round
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 6 36 8 50
 
    * - id
      - failing case
      - severity
      - fix
-     - covered by
    * - R2.1
      - After an output stall, a segment's last beat is accepted while 62 of its
        blocks still wait in staging for their bank, so the drain starts
@@ -107,9 +203,6 @@ Second round
      - high
      - The terminating beat also needs an empty staging queue and its own
        bank drained.
-     - ``backpressure`` (A 256, B 8, C 168, output stalled with 20 beats of A
-       left); assertion in ``crf_raster`` that a drain starts only after all
-       its blocks are written
    * - R2.2
      - An early ``tlast`` at W = 256 on beat 10 leaves 88 zero blocks that
        cannot be written within 64 cycles.
@@ -117,26 +210,123 @@ Second round
      - The input sees a beat before taking it. On an early ``tlast`` it
        dispatches the zero blocks while the beat waits, and takes the beat
        one cycle before the last block enters its lane.
-     - ``framing`` (early ``tlast`` on beat 10 of W = 256, latency counted)
    * - R2.3
      - A configuration beat after a segment's first data beat changed that
        segment, because the active set switched at its first block.
      - high
      - The active set switches when the first data beat is transferred, no
        earlier than cycle 3 after the previous terminating beat.
-     - ``config`` (configuration beats after data beat 0 of two segments);
-       model test
    * - R2.4
      - Drain reads from cycle 48 meet the last block's writes in cycles 52 to
        54 on the same single-port RAMs.
      - high
-     - The drain starts reading at cycle 55, after the last write;
+     - The drain starts reading at cycle 55, after the last write, and
        ``LATENCY`` = 57.
-     - every run that measures latency; assertion in ``crf_raster``
    * - R2.5
      - A late ``tlast`` and a missing one look the same at the port but had
        opposite rules.
      - medium
-     - One rule: the counted beat ends the segment and data beats are
+     - One rule. The counted beat ends the segment and data beats are
        discarded up to and including the next ``tlast``.
-     - ``framing`` (late and missing cases); model test
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 42 16
+
+   * - id
+     - test or run
+     - outcome
+     - run
+   * - R2.1
+     - ``backpressure`` (A 256, B 8, C 168, output stalled with 20 beats of A
+       left until C's terminating beat has waited 200 cycles, then a second
+       stall). The bench fails if C's terminating beat is taken while A
+       still has beats to leave. Assertion in ``crf_raster`` that a drain
+       starts only after all its blocks are written.
+     - 912 of 912 beats bit-exact. The first stall ends at cycle 2249 after
+       364 beats. 10 of 11 segments count, at 57 cycles each (segment 1 met
+       the stall).
+     - function checks
+   * - R2.2
+     - ``framing`` (early ``tlast`` on beat 10 of W = 256, latency counted)
+     - That segment leaves 57 cycles after its terminating beat, bit-exact.
+     - function checks
+   * - R2.3
+     - ``config`` (configuration beats after the first data beat of two
+       segments and inside a third). Model test of a configuration beat
+       after a first data beat. Assertion in ``crf_config`` that a
+       configuration write and a segment start never meet in one cycle.
+     - 768 beats bit-exact. 3 of 8 segments count, at 57 cycles each (the
+       others met random back-pressure). Model tests pass.
+     - function checks, ``make model-test``
+   * - R2.4
+     - Every bench run that measures latency. Assertions in ``crf_raster``
+       that no RAM is written and read in one cycle and that no drain starts
+       early.
+     - 65 counted segments over the ten runs, all at 57 cycles. No assertion
+       fired.
+     - function checks
+   * - R2.5
+     - ``framing`` (late and missing ``tlast``). Model tests of both cases
+       and of configuration beats inside a discard.
+     - Bit-exact, and every segment after them at 57 cycles. Model tests
+       pass.
+     - function checks, ``make model-test``
+
+Budgets
+-------
+
+The first round also recomputed the plan's budgets and found no fault in
+them. The lane loop fitted only with SLVT on its critical cells, and the IR
+drop could not be judged from the plan, which gave no strap widths. We check
+them on the built design as follows. Figures marked as estimates rest on the
+RAMs' abstract, typical-only models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 24 26 10
+
+   * - item
+     - review
+     - check
+     - outcome
+     - run
+   * - area and outline
+     - fits
+     - ``make check-floorplan``, sign-off ``placement``
+     - 53.44% at floorplan against 54%. The placement is legal, with cells
+       and RAMs on 57.7% of the core after hold repair.
+     - R2, R3
+   * - macro fit
+     - fits
+     - ``make check-floorplan`` (keep-outs, channels), sign-off ``macros``
+     - Both pass. All eight RAMs inside the die, on grid, with no overlap.
+     - R2, R3
+   * - pins per edge
+     - fits
+     - ``make check-floorplan`` (pin sides and layers)
+     - Passes.
+     - R2
+   * - port paths
+     - 491 ps (input) and 538 ps (output) after the external delays
+     - sign-off ``slack``, ``make report-path-groups``
+     - Met at every corner. At SS the worst input port path has +44.3 ps
+       (``m_axis_tready`` to the output queue), the worst output port path
+       +259.8 ps.
+     - R3
+   * - segment-buffer read
+     - about 430 ps
+     - ``make report-path-groups``
+     - +294.1 ps at SS (estimate).
+     - R3
+   * - lane loop
+     - about 805 ps in LVT, about 640 ps with SLVT on its critical cells
+     - ``make report-lane-loops``, ``make check-vt-mix``
+     - +225.7 to +275.6 ps at SS with extracted wires. SLVT 23.3% of
+       124,937 cells against the limit of 25%.
+     - R3
+   * - static IR drop
+     - not judged, no strap widths
+     - sign-off ``ir``
+     - VDD 1.917%, VSS 1.493% against 3% (estimate).
+     - R3

@@ -100,8 +100,16 @@ routed-picture:
 # CI stops after global placement, which already carries the scan chains.
 # It places without timing, because it checks the constraints, macros,
 # supplies and floorplan and not the slack; CI gives it a folder of its own.
-flow-ci: flow-floorplan
+# flow-ci-checks runs on what the folder holds.
+.PHONY: flow-ci-place flow-ci-checks
+
+flow-ci: flow-ci-place
+	$(MAKE) --no-print-directory flow-ci-checks
+
+flow-ci-place: flow-floorplan
 	$(ORFS) 3_3_place_gp GPL_TIMING_DRIVEN=0 NUM_CORES=8
+
+flow-ci-checks:
 	mkdir -p $(FLOW_WORK)/ci
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
 	  CI_ODB=$(FLOW_PLACED_ODB) CI_REPORT_DIR=$(FLOW_WORK)/ci
