@@ -149,6 +149,8 @@ handoff-check:
 	  if cmp -s $(FLOW_FINAL)/6_final.$${pair%%:*} $(HANDOFF)/royan_crf.$${pair##*:}; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	  echo "$$verdict  royan_crf.$${pair##*:} equal to the flow's 6_final.$${pair%%:*}" | tee -a $(HANDOFF_CHECK); \
 	done; \
+	if cmp -s $(HANDOFF_SIGNOFF)/layout/final.pg.v $(HANDOFF)/royan_crf.pg.v; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	echo "$$verdict  royan_crf.pg.v equal to the sign-off's final.pg.v" | tee -a $(HANDOFF_CHECK); \
 	if [ $$status = 0 ]; then echo "HANDOFF CHECK PASS"; else echo "HANDOFF CHECK FAIL"; fi; \
 	exit $$status
 

@@ -11,10 +11,10 @@ set work $::env(HANDOFF_WORK)
 # LIBRARIES
 suppress_message STA 1212
 
-# With scan_en held at 1 in mode shift, OpenSTA passes no rising edge
-# through the clock gates' CLK to GCLK arc under its when condition, and
-# every gated register would lose its clock. The SEQ libraries are read
-# from copies without that condition.
+# The kit's clock gates carry a when condition on their CLK to GCLK fall
+# arc, and with scan_en held at 1 in mode shift OpenSTA then clocks none of
+# the registers behind them (6,937 of 8,564 clock pins on run R3). The SEQ
+# libraries are read from copies without that condition.
 proc ungated_copy {lib} {
   set copy [file join $::work lib [file rootname [file tail $lib]].lib]
   if {[string match *.gz $lib]} {
