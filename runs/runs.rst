@@ -159,6 +159,16 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 124,939
      - 
      - :doc:`r3_timing_eco`
+   * - R5
+     - rebuild of ``8583d40`` from synthesis with the flow of ``bc0303f``: designed tree, RAM clocks from slack, 15% repair margins; global route reached, detailed route cut by the end of its session
+     - -7.4 (global route, flow's own timing, both corners)
+     - -0.018
+     - -3.8 (after the tree step, before global-route repair)
+     - 0
+     - not reached
+     - 116,437
+     - 
+     - :doc:`r5_clock_tree`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the
