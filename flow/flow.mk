@@ -234,3 +234,11 @@ report-path-groups-selftest:
 own-checks: check-vt-mix report-clock-tree report-lane-loops
 
 own-checks-selftest: check-vt-mix-selftest report-clock-tree-selftest report-lane-loops-selftest
+
+# Cells by the step that added them, and the cells on the clock network
+# (a report; it judges nothing).
+.PHONY: report-cell-census
+report-cell-census:
+	mkdir -p $(OWN_CHECKS)
+	set -o pipefail; CENSUS_ODB=$(OWN_ODB) openroad -no_init -no_splash -exit scripts/report_cell_census.tcl \
+	  | grep '^CENSUS' | tee $(OWN_CHECKS)/cell_census.rpt

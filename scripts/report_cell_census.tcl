@@ -1,0 +1,88 @@
+# Cell census of a database: cells by name prefix (the tool that added them
+# names them: clkbuf_/clkload for the tree builder, hold for hold repair,
+# wire/split/rebuffer/max_cap for the design repairs), and every cell on the
+# clock network from the clk port to the register and RAM clock pins, by
+# name prefix and master. It is a report and judges nothing.
+#
+#   CENSUS_ODB=build/flow/results/asap7/royan_crf/eco/6_final.odb \
+#     openroad -no_init -no_splash -exit scripts/report_cell_census.tcl
+#
+# A database without a clk port or without any cell on the clock network
+# stops the script with an error.
+
+read_db $::env(CENSUS_ODB)
+set block [ord::get_db_block]
+
+# The leaf name (after the last unescaped /) is sorted by the prefixes that
+# OpenROAD's steps and this flow's hooks give their cells; any other cell
+# keeps its name from synthesis and counts as "(design)".
+# Resizer cells are the prefix and a number, tree cells the prefix and "_".
+set ::tool_prefixes {clkbuf_leaf_ clkbuf_regs clkbuf_ clkload delaybuf_ ram_clkbuf
+  hold wire split rebuffer max_cap max_length place clone input output
+  scan_in_buffer scan_out_buffer eco TAP_TAPCELL_ROW PHY_EDGE_ROW FILLER DECAP}
+
+proc name_prefix {name} {
+  regsub -all {\\/} $name {@} flat
+  set leaf [lindex [split $flat /] end]
+  foreach p $::tool_prefixes {
+    if {[regexp "^${p}\[_0-9\]" $leaf]} { return [string trimright $p _] }
+  }
+  return "(design)"
+}
+
+array set by_prefix {}
+set total 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { continue }
+  set p [name_prefix [$inst getName]]
+  if {![info exists by_prefix($p)]} { set by_prefix($p) 0 }
+  incr by_prefix($p)
+  incr total
+}
+puts "CENSUS database $::env(CENSUS_ODB)"
+puts "CENSUS standard cells $total"
+foreach p [lsort [array names by_prefix]] {
+  puts [format "CENSUS prefix %-24s %7d" $p $by_prefix($p)]
+}
+
+# Clock network: cells whose master is a buffer, an inverter, a delay cell
+# or a clock gate are followed to their outputs; any other cell is a sink.
+set bterm [$block findBTerm clk]
+if {$bterm eq "NULL"} { error "no clk port in $::env(CENSUS_ODB)" }
+set queue [list [$bterm getNet]]
+array set seen_net {}
+array set tree_prefix {}
+array set tree_master {}
+set sinks 0
+set tree 0
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[info exists seen_net([$net getName])]} { continue }
+  set seen_net([$net getName]) 1
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB|ICG|CKINV)} $master]} { incr sinks; continue }
+    incr tree
+    set p [name_prefix [$inst getName]]
+    if {![info exists tree_prefix($p)]} { set tree_prefix($p) 0 }
+    incr tree_prefix($p)
+    if {![info exists tree_master($master)]} { set tree_master($master) 0 }
+    incr tree_master($master)
+    foreach out [$inst getITerms] {
+      if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+        lappend queue [$out getNet]
+      }
+    }
+  }
+}
+if {$tree == 0} { error "no cell on the clock network of $::env(CENSUS_ODB)" }
+puts "CENSUS clock nets [array size seen_net], cells on them $tree, sink pins $sinks"
+foreach p [lsort [array names tree_prefix]] {
+  puts [format "CENSUS clock prefix %-18s %7d" $p $tree_prefix($p)]
+}
+foreach m [lsort [array names tree_master]] {
+  puts [format "CENSUS clock master %-24s %7d" $m $tree_master($m)]
+}
