@@ -242,3 +242,12 @@ report-cell-census:
 	mkdir -p $(OWN_CHECKS)
 	set -o pipefail; CENSUS_ODB=$(OWN_ODB) openroad -no_init -no_splash -exit scripts/report_cell_census.tcl \
 	  | grep '^CENSUS' | tee $(OWN_CHECKS)/cell_census.rpt
+
+# Each RAM's clock arrival and its read, write and write-hold slack at the
+# slow and the fast corner (a report; it judges nothing).
+.PHONY: report-ram-slacks
+report-ram-slacks:
+	for corner in slow fast; do \
+	  $(OWN_TIMING) RUN_SCRIPT=$(CURDIR)/scripts/report_ram_slacks.tcl RUN_LOG_NAME_STEM=ram_slacks_$$corner \
+	    CORNERS=$$corner TIMING_ODB=$(OWN_ODB) OWN_CHECKS=$(OWN_CHECKS) || exit 1; \
+	done
