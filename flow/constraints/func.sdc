@@ -24,6 +24,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # repaired at this period. Both sign-off modes hold scan_en constant, so
   # these paths are timed in neither.
   set_false_path -setup -from [get_ports scan_en]
+
+  # Nets of many sinks are split by the flow's repairs. In run R6 the two
+  # nets that ended over the slew limit after routing had 65 and 102 sinks;
+  # the 102-sink net read 160 ps on the placement estimate and 334 ps at FF
+  # on the extracted wires, an error that no slew margin covers. The limit
+  # is kept to the flow: sign-off judges slew, not fanout.
+  set_max_fanout 48 [current_design]
 }
 
 # PORT DRIVERS AND LOADS

@@ -46,18 +46,24 @@ proc pin_shapes {master} {
   return [lsort $shapes]
 }
 
-proc slvt_twin {master} {
+proc vt_twin {master vt} {
   set name [$master getName]
-  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base]} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $name -> base own]} {
     return ""
   }
-  set twin [$::db findMaster ${base}_ASAP7_75t_SL]
+  if {$own eq $vt} { return "" }
+  set twin [$::db findMaster ${base}_ASAP7_75t_$vt]
   if {$twin eq "NULL"
       || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]
       || [pin_shapes $twin] ne [pin_shapes $master]} {
     return ""
   }
   return $twin
+}
+
+proc slvt_twin {master} {
+  if {[regexp {_SL$} [$master getName]]} { return "" }
+  return [vt_twin $master SL]
 }
 
 # Registers, clock gates, the clock network and hold buffers stay as they are.
@@ -151,6 +157,112 @@ foreach line [split $text \n] {
   }
 }
 puts "ECO slew: $slew_swaps drivers to SLVT"
+
+# SLVT SHARE
+# The specification allows SLVT on at most 25% of the cells (fill, decap and
+# tap cells aside, as make check-vt-mix counts). Synthesis and the repairs
+# before this stage choose SLVT freely, so the share can end over the
+# limit. Cells with the most setup slack at the slow corner change back to
+# their LVT twin, which also has the same outline and pin shapes, until the
+# share is at ECO_SLVT_TARGET percent. Only cells whose worst path keeps
+# more than ECO_RECOVER_MARGIN ps of setup slack qualify, and the cells of
+# this stage's own setup swaps stay SLVT. A recovered cell on a path that
+# then falls under the setup margin, or whose net then breaks its slew
+# limit, changes back to SLVT.
+proc vt_counts {} {
+  set total 0
+  set slvt 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    incr total
+    if {[regexp {_ASAP7_75t_SL$} [$master getName]]} { incr slvt }
+  }
+  return [list $total $slvt]
+}
+
+proc inst_setup_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+set slvt_target $::env(ECO_SLVT_TARGET)
+set recover_margin $::env(ECO_RECOVER_MARGIN)
+lassign [vt_counts] vt_total vt_slvt
+set excess [expr {$vt_slvt - int(floor($slvt_target / 100.0 * $vt_total))}]
+puts [format "ECO SLVT share before recovery: %d of %d cells, %.2f%%, %d over the %.1f%% target" \
+  $vt_slvt $vt_total [expr {100.0 * $vt_slvt / $vt_total}] [expr {max(0, $excess)}] $slvt_target]
+set recovered [dict create]
+if {$excess > 0} {
+  report_worst_slack -max -digits 1
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {_ASAP7_75t_SL$} [$master getName]]} continue
+    if {![swappable $inst] || [dict exists $::original [$inst getName]]} continue
+    set twin [vt_twin $master L]
+    if {$twin eq ""} continue
+    set slack [inst_setup_slack $inst]
+    if {$slack <= $recover_margin || $slack >= 1e29} continue
+    lappend candidates [list $slack $inst $master $twin]
+  }
+  set candidates [lsort -real -decreasing -index 0 $candidates]
+  puts "ECO SLVT recovery: [llength $candidates] SLVT cells with over $recover_margin ps of setup slack"
+  foreach candidate [lrange $candidates 0 [expr {$excess - 1}]] {
+    lassign $candidate slack inst master twin
+    $inst swapMaster $twin
+    dict set recovered [$inst getName] $master
+  }
+  # Recovered cells on paths under the setup margin go back to SLVT.
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    set ends [find_timing_paths -path_delay max -group_path_count 5000 \
+      -endpoint_path_count 1 -slack_max $setup_margin]
+    set undone 0
+    foreach end $ends {
+      foreach inst [path_insts $end] {
+        set name [$inst getName]
+        if {[dict exists $recovered $name]} {
+          $inst swapMaster [dict get $recovered $name]
+          dict unset recovered $name
+          incr undone
+        }
+      }
+    }
+    puts "ECO SLVT recovery setup pass $pass: [llength $ends] endpoints under $setup_margin ps, $undone cells back to SLVT"
+    if {!$undone} break
+  }
+  # Recovered drivers of pins over their slew limit go back to SLVT.
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set undone 0
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      if {[catch {sta::sta_to_db_inst [get_cells -of_objects $driver]} inst] || $inst eq "NULL"} continue
+      set name [$inst getName]
+      if {[dict exists $recovered $name]} {
+        $inst swapMaster [dict get $recovered $name]
+        dict unset recovered $name
+        incr undone
+      }
+    }
+  }
+  puts "ECO SLVT recovery slew: $undone drivers back to SLVT"
+}
+lassign [vt_counts] vt_total vt_slvt
+puts [format "ECO SLVT recovery: %d cells to LVT; share %d of %d cells, %.2f%%" \
+  [dict size $recovered] $vt_slvt $vt_total [expr {100.0 * $vt_slvt / $vt_total}]]
+set out [open $::env(RESULTS_DIR)/5_4_eco_recovered.txt w]
+dict for {name master} $recovered {
+  puts $out "$name [$master getName] [[[$block findInst $name] getMaster] getName]"
+}
+close $out
 puts "ECO: [dict size $::original] cells swapped to SLVT in all"
 set out [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
 dict for {name master} $::original {
