@@ -76,9 +76,12 @@ flow-eco: flow-route
 
 eco-stage:
 	mkdir -p $(FLOW_FINAL)
-	rm -f $(FLOW_FINAL)/5_route.odb $(FLOW_FINAL)/5_4_eco_swaps.txt $(FLOW_FINAL)/6_*
+	rm -f $(FLOW_FINAL)/5_route.odb $(FLOW_FINAL)/5_4_eco.spef $(FLOW_FINAL)/5_4_eco_swaps.txt \
+	  $(FLOW_FINAL)/5_4_eco_recovered.txt $(FLOW_FINAL)/6_*
 	ln -sfn ../base/5_route.odb $(FLOW_FINAL)/5_route_base.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_FINAL)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ECO_KNOBS) $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $(FLOW_FINAL)/5_route.odb

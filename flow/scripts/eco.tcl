@@ -16,16 +16,15 @@ proc eco_report {tag} {
 
 # PARASITICS
 # The final report of the base run read the same extraction and gave the
-# sign-off's SS setup slack to 0.1 ps.
-# An extraction newer than the base database is read again as it is.
+# sign-off's SS setup slack to 0.1 ps. The extraction comes from a session
+# of its own (eco_extract.tcl), since extract_parasitics removes the
+# router's patches from the database that this session writes.
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/5_route_base.odb]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  error "no extraction of the base database newer than it: $spef"
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner $spef
 }
 eco_report before
 
