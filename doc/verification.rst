@@ -153,10 +153,13 @@ cycles per area (4032 cycles for 128 areas in segments 2 to 5).
 ``scripts/latency_segments.py`` turns a workload log into the table in
 ``runs/latency_segments.rst``, and stops on a log without ``BENCH PASS``, an
 unknown line or a missing segment. The committed table was written from the
-function checks' own workload log::
+workload log of the full sign-off of run R6 (``make signoff`` on a clean
+checkout of commit ``1b26aff``)::
 
-   signoff run signoff/royan_crf.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/function
-   python3 scripts/latency_segments.py build/signoff/function/bench/run.test=workload.log runs/latency_segments.rst
+   python3 scripts/latency_segments.py build/signoff/royan_crf/bench/run.test=workload.log runs/latency_segments.rst
+
+The function checks alone (``make function``) write the same log under
+``build/signoff/function``.
 
 It gives 57 cycles for each of the six segments.
 
@@ -176,7 +179,7 @@ The sign-off mutant check runs on every landing, and its draw follows the
 RTL. The bench catches 28 of 30 mutants over all modules and 18 of 20 in
 control logic, against bars of 26 and 14 (``make function`` on commit
 ``8583d40``, and the same with the bench's per-segment latency lines in
-``build/signoff/h1-function``). Four mutants survive:
+``build/signoff/royan_crf`` of run R6). Four mutants survive:
 
 - The predictor's clip with its lower bound changed from ``value < 0`` to
   ``value < 1``. A value of exactly 0 then takes the clip branch and returns

@@ -169,6 +169,16 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 116,437
      - 
      - :doc:`r5_clock_tree`
+   * - R6
+     - clean ``make signoff`` of ``1b26aff`` (flow of R5), GDS, full sign-off: FAIL (routing, drc, lvs lost the router's patches in the ECO stage; slew at FF)
+     - +1.6 (sign-off)
+     - 0
+     - +0.8
+     - 0
+     - router 0; sign-off routing check 42,106; deck 36,953 markers
+     - 116,437
+     - 14,964 (sign-off figure)
+     - :doc:`r6_release`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the
