@@ -42,8 +42,10 @@ The cell area grows after synthesis. The floorplan step removes 246 unused
 instances and adds tie and tap cells, and every flop becomes the larger scan
 flop (624 um2 more), so the floorplan database of run R2 holds 14,675 um2 of
 cells, 55.2% of the core with the RAMs. Hold repair adds most of the rest
-(10,189 buffers in run R2). The sign-off of run R3 counts 124,937 placed
-cells of 15,571 um2, 57.7% of the core with the RAMs.
+(10,189 buffers reported in run R2, 1,074 in run R6 once the clock tree
+was designed). The sign-off of run R6 counts 116,437 placed cells of
+14,964 um2, 56.2% of the core with the RAMs (R3: 124,937 cells of
+15,571 um2).
 
 Macros
 ------
@@ -128,7 +130,7 @@ the floorplan database into the sign-off configuration.
 Static IR drop is judged by the sign-off command at the power of the
 workload run at TT, against 3% of the supply on each rail. The RAMs count
 with their Liberty power plus the specification's 1.5 mW (256x64) and
-2.0 mW (64x256) each. The full sign-off of run R3 gives:
+2.0 mW (64x256) each. The full sign-off of run R6 gives:
 
 .. list-table::
    :header-rows: 1
@@ -137,15 +139,15 @@ with their Liberty power plus the specification's 1.5 mW (256x64) and
      - static drop
      - worst point
    * - VDD
-     - 1.917% (13.4 mV)
+     - 1.921% (13.4 mV)
      - segment-buffer RAM ``u_raster/g_ram[2]``, north row, at (276.544, 123.888) um
    * - VSS
-     - 1.493% (10.5 mV)
+     - 1.494% (10.5 mV)
      - segment-buffer RAM ``u_raster/g_ram[5]``, south row, at (276.544, 24.456) um
 
-The power of the same run is 61.64 mW at TT on the workload run. The RAMs
-take 37.3 mW of it (24.3 mW from their Liberty views and the 13.0 mW added
-above), and the standard cells 24.3 mW (7.5 mW in the clock network). The
+The power of the same run is 61.62 mW at TT on the workload run. The RAMs
+take 37.3 mW of it (their Liberty views and the 13.0 mW added above), and
+the standard cells 24.3 mW (7.6 mW in the clock network). The
 RAMs have only typical, abstract views, so the power and the IR drop are
 estimates. The activity comes from a simulation without cell delays, so
 glitch power is left out.
@@ -178,7 +180,11 @@ arrival of every clock gate's registers lay within 15 ps of the ungated
 registers' mean (380.9 ps at SS), so the gates themselves cost little skew.
 The register skew of R2 and R3 (94.4 ps at SS in R3) came from single
 branches: the long west branch above, and registers that the builder hangs
-on a net that also drives tree buffers, which arrive one level early.
+on a net that also drives tree buffers, which arrive one level early. Run
+R6, with both removed, still has 95.9 ps at SS (71.1 ps at FF). There the
+ungated registers hold the latest arrival, where the RAM buffers hang 40 to
+80 um of wire on nets high in the ungated tree (run records R5 and R6), and
+the 40 ps aimed at is not met.
 
 After the tree:
 
@@ -258,8 +264,9 @@ ports take the budget of ``rst_n`` in mode func and half the shift period in
 mode shift.
 
 The parse-lane loop is a single-cycle path with no exception. Its routed
-slack at SS is 225.7 to 275.6 ps over the four lanes (run R3,
-``make report-lane-loops``).
+slack at SS is 220.3 to 263.0 ps over the four lanes (run R6,
+``make report-lane-loops``, written out as the lane report under
+``runs/``).
 
 Repair margins
 ~~~~~~~~~~~~~~
@@ -275,6 +282,16 @@ Pins that the estimate put lower can be off by more (up to 55%, from 205 to
 repair target at 272 ps, which covers the worst error seen above 250 ps.
 The load margin follows the slew margin, since the same wire estimate
 drives both. Hold is repaired with a 10 ps margin at FF.
+
+The margin did not hold in run R6. Its two misses after routing were on
+nets of 65 and 102 sinks, and the placement estimate put the larger one at
+159.9 ps where the extracted wires gave 315.2 ps at SS and 333.7 ps at FF:
+on a net of that size the estimate misses most of the wire resistance, and
+no margin covers an error of that size. The flow's branch of the func
+constraints therefore sets a fanout limit of 48, so that the repairs split
+such nets into buffered groups. Sign-off judges slew and load, not fanout,
+and does not read the limit. The fanout limit has not yet been through a
+whole flow.
 
 Exception on ``scan_en``
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,7 +322,7 @@ The exception is narrow:
   relaxed, and the scan paths between flops keep their setup and hold
   checks.
 
-The sign-off of run R3 reads no false or multicycle path in either mode,
+The sign-offs of runs R3 and R6 read no false or multicycle path in either mode,
 and its two exceptions are the two case analyses. Because ``scan_en`` is a
 constant in both sign-off modes, the switch of ``scan_en`` itself between
 shift and capture is not timed at sign-off.
@@ -323,7 +340,7 @@ the floorplan, 8,556 flops in run R2. After global placement the flops are
 ordered by location into 8 chains of 1,069 or 1,070 flops, from
 ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flop has only QN, so each
 chain inverts. The RAMs are not in the chains. On the final netlist of run
-R3, ``make scan-sim`` shifts a pattern through every chain to its
+R6, ``make scan-sim`` shifts a pattern through every chain to its
 ``scan_out``.
 
 Timing ECO
@@ -333,8 +350,11 @@ The routed database of the flow is repaired once more against its own
 extracted wires, in a flow variant of its own (``make flow-eco``, script
 ``flow/scripts/eco.tcl``), without changing any wire:
 
-- The routed wires are extracted with the kit's rules and read for both
-  corners.
+- The routed wires are extracted with the kit's rules in a session of its
+  own, which writes no database, and read for both corners. The extraction
+  removes the router's patches from the database it runs on: run R6
+  extracted inside the ECO session and lost all 204,738 of them, which the
+  sign-off then found as routing, DRC and GDS faults.
 - Every cell on a path that misses setup at the slow corner by less than
   10 ps margin changes to the SLVT twin of its master, which has the same
   outline and pin shapes, pass by pass until no such path is left.
@@ -343,18 +363,23 @@ extracted wires, in a flow variant of its own (``make flow-eco``, script
 - A swap on a path that then holds by less than 1 ps at the fast corner is
   undone.
 - The driver of each pin over its slew limit changes to its SLVT twin.
+- While SLVT cells are over 24% of the cells, those with the most setup
+  slack at SS (over 60 ps) change back to their LVT twin; a recovered cell
+  on a path that then falls under the setup margin, or that drives a pin
+  over its slew limit, returns to SLVT.
 - Pins whose narrow side is an even multiple of the layer's minimum width
   are narrowed about their centre, where the router's via lands.
 - The stock finishing steps (fill, final report, GDS) then run in that
   variant, whose ``6_final`` is the database that sign-off judges.
 
-In run R3 the stage swapped 509 cells for setup in four passes and one
-driver for slew, undid no swap for hold, and narrowed 295 pin shapes. Setup
-at SS went from -34.9 ps to +10.1 ps. Four pins of one lane 0 net stay over
-the slew limit at SS, by up to 18.6 ps, because their driver is already
-SLVT and only a larger driver or a buffer with new routing can mend them.
-A buffer step tried on R3 (run R4) left nets open and is not part of the
-stage.
+In run R3 the stage swapped 509 cells for setup and narrowed 295 pin
+shapes, and setup at SS went from -34.9 ps to +10.1 ps. In run R6 it swapped
+578 cells for setup and 2 slew drivers, and setup went from -23.5 ps to
++1.6 ps; 20 pins of one 102-sink net stayed over the slew limit at FF,
+since their driver was already SLVT (run record R6). A buffer step tried on
+R3 (run R4) left nets open and is not part of the stage.
 
-The SLVT share stays under the specification's 25%. It is 23.3% of 124,937
-cells in run R3, from 22.9% before the swaps (``make check-vt-mix``).
+The SLVT share must stay under the specification's 25%. It was 23.3% of
+124,937 cells in run R3 and 25.1% of 116,437 cells in run R6, before the
+recovery step existed; run on R6's routed database, the step returned 1,320
+cells to LVT and left 24.00% (``make check-vt-mix``).
