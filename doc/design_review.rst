@@ -16,8 +16,8 @@ segments that count for latency comes out at 57 cycles. The same checks
 catch 28 of 30 mutants (18 of 20 in control logic) and reach 100% of lines
 and 99.6% of branches. The RTL's immediate assertions are compiled into
 every bench run, and one that fires ends the run without ``BENCH PASS``. The
-sign-off of run R3 also ran the ten bench runs on the synthesized and the
-final netlists, from three random initial states and from all ones, and all
+sign-offs of runs R3 and R6 also ran the ten bench runs on the synthesized
+and the final netlists, from three random initial states and from all ones, and all
 of them passed.
 
 Model tests are those of ``make model-test``. All 31 pass on commit
@@ -310,23 +310,24 @@ RAMs' abstract, typical-only models.
    * - port paths
      - 491 ps (input) and 538 ps (output) after the external delays
      - sign-off ``slack``, ``make report-path-groups``
-     - Met at every corner. At SS the worst input port path has +44.3 ps
+     - Met at every corner. At SS the worst input port path has +40.3 ps
        (``m_axis_tready`` to the output queue), the worst output port path
-       +259.8 ps.
-     - R3
+       +295.9 ps (R3: +44.3 and +259.8 ps).
+     - R3, R6
    * - segment-buffer read
      - about 430 ps
      - ``make report-path-groups``
-     - +294.1 ps at SS (estimate).
-     - R3
+     - +300.8 ps at SS (estimate; R3: +294.1 ps).
+     - R3, R6
    * - lane loop
      - about 805 ps in LVT, about 640 ps with SLVT on its critical cells
      - ``make report-lane-loops``, ``make check-vt-mix``
-     - +225.7 to +275.6 ps at SS with extracted wires. SLVT 23.3% of
-       124,937 cells against the limit of 25%.
-     - R3
+     - +220.3 to +263.0 ps at SS with extracted wires. SLVT 25.1% of
+       116,437 cells, over the limit of 25% (R3: 23.3%); the ECO stage's
+       recovery step, run on R6's routed database (R6b), leaves 24.00%.
+     - R3, R6, R6b
    * - static IR drop
      - not judged, no strap widths
      - sign-off ``ir``
-     - VDD 1.917%, VSS 1.493% against 3% (estimate).
-     - R3
+     - VDD 1.921%, VSS 1.494% against 3% (estimate).
+     - R3, R6
