@@ -4,12 +4,15 @@ Integration notes
 Royan-CRF is delivered as one hard block on ASAP7. Both decoder cores of the
 SoC instantiate the same block, from the same views. These notes give what
 the chip integration must provide and what it can rely on. Figures are from
-run R3, the current sign-off candidate, and its full sign-off run (run
-record "R3: timing ECO on the routed R2, full sign-off"). The hand-off
-views of R3 were written and checked by ``make handoff-views
-FLOW_WORK=build/flow-r2 HANDOFF=build/handoff-dev HANDOFF_RUN=R3
-HANDOFF_SIGNOFF=build/signoff/r3-full``, which took 60 minutes on two
-threads. They will be written again from the release database.
+run R6, the clean rebuild of commit ``1b26aff`` by ``make signoff``, and its
+full sign-off (run record "R6: release rebuild from a clean checkout, full
+sign-off"). R6 is not signed off: its sign-off fails on routing, DRC, LVS
+and slew at FF (see the run record), so these views are for trial
+integration only. Timing, pins and the outline do not depend on the faults
+that failed: the lost routing patches change neither the wires' timing nor
+any pin. ``make handoff HANDOFF_RUN=R6`` ran in full in the same clean
+checkout after ``make signoff``, reused every flow stage, and took 35
+minutes beside other runs.
 
 Hand-off views
 --------------
@@ -122,8 +125,8 @@ The sign-off's IR analysis feeds each rail where we assumed the chip's M8
 straps cross the block. We assumed the straps of each rail 30 um apart,
 VDD from y = 7.5 um and VSS from y = 22.5 um above the south edge, which
 gives 70 VDD and 75 VSS feed points (``make ir-sources`` writes them from the floorplan). The drop
-inside the block was then 1.917% on VDD (13.4 mV) and 1.493% on VSS
-(10.5 mV) in run R3, with the RAMs counted at 1.5 mW for each 256x64 and
+inside the block was then 1.921% on VDD (13.4 mV) and 1.494% on VSS
+(10.5 mV) in run R6, with the RAMs counted at 1.5 mW for each 256x64 and
 2.0 mW for each 64x256, accessed every cycle. The specification's 3% limit
 is therefore met only with that feed or a denser one. A sparser M8 grid
 moves the feed points apart and raises the block's drop.
@@ -141,8 +144,10 @@ Clock
 with a clock gate above each unit. The chip's tree must allow for the
 block's insertion delay. The figures below are the rising edge's arrival at
 the block's 8,556 registers and 8 RAMs, from the clock source, counted with
-the sign-off's ``BUFx2`` driver on the ``clk`` pin (run R3, ``make
-report-clock-tree``).
+the sign-off's ``BUFx2`` driver on the ``clk`` pin (run R6, ``make
+report-clock-tree``). The staging RAMs are clocked early on purpose (floorplan
+notes, RAM clock arrival), so the earliest figures are theirs; the
+registers alone have 95.9 ps of late skew at SS and 71.1 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -152,20 +157,20 @@ report-clock-tree``).
      - late, min / mean / max
      - skew (late)
    * - SS
-     - 294.8 / 326.1 / 389.2 ps
-     - 340.3 / 375.9 / 439.9 ps
-     - 99.6 ps
+     - 225.2 / 321.8 / 371.9 ps
+     - 254.0 / 372.2 / 424.7 ps
+     - 170.7 ps
    * - FF
-     - 175.7 / 193.2 / 244.2 ps
-     - 201.9 / 221.7 / 281.2 ps
-     - 79.2 ps
+     - 132.7 / 190.8 / 230.0 ps
+     - 149.5 / 219.7 / 262.0 ps
+     - 112.5 ps
 
 The timing models give the insertion from the ``clk`` pin, without the
 driver and without derates, as ``min_clock_tree_path`` and
-``max_clock_tree_path``: 276.2 to 383.3 ps at SS, 208.4 to 298.9 ps at TT
-and 170.6 to 253.8 ps at FF (rising edge). The sign-off's mean register
-arrival, from which the port budgets count, was 350.9 ps at SS, 259.2 ps at
-TT and 207.4 ps at FF.
+``max_clock_tree_path``: 203.1 to 398.0 ps at SS, 154.2 to 305.2 ps at TT
+and 126.3 to 250.6 ps at FF (both edges). The sign-off's mean register
+arrival, from which the port budgets count, was 347.0 ps at SS, 256.3 ps at
+TT and 205.3 ps at FF.
 
 Port timing
 -----------
@@ -268,7 +273,7 @@ its length is odd. The RAMs are not in the chains.
      - not inverted
 
 The lengths and inversions are those that ``make scan-sim`` traced and
-shifted on the R3 netlist.
+shifted on the R6 netlist.
 
 RAMs
 ----
@@ -285,12 +290,12 @@ Check of the views
 
 ``make handoff-check`` holds each view against the floorplan and against
 the sign-off run of the same database. A figure outside its tolerance fails
-the target. ``make handoff-check-selftest``, run on R3, shows that it fails
+the target. ``make handoff-check-selftest``, run on R3's views, shows that it fails
 on a fast model whose clock-to-output is 100 ps longer (by 105.8 ps), on the
 abstract as ORFS writes it, whose obstructions stop short of the outline,
 and on the slow corner's slacks held to the fast corner's sign-off.
 
-The figures below are from run R3 (``build/handoff-dev/check.rpt``). Each
+The figures below are from run R6 (``build/handoff/check.rpt``). Each
 timing model stands as one cell in a top with the same ports, timed with
 the hand-off SDC of its corner and without derates, which the model does
 not have. Its worst port slacks must lie within 10 ps of the routed
@@ -301,7 +306,7 @@ comparison. At an output the model's hold slack is held to the block's
 with the late arrival, because the model has only the late
 clock-to-output.
 
-.. list-table:: Worst port slack in ps, run R3: model / block without derates / sign-off
+.. list-table:: Worst port slack in ps, run R6: model / block without derates / sign-off
    :header-rows: 1
 
    * - path
@@ -309,47 +314,47 @@ clock-to-output.
      - TT
      - FF
    * - ``clk`` to ``m_axis_tvalid``, setup
-     - 322.8 / 329.1 / 300.0
-     - 379.5 / 385.4 / 363.9
-     - 410.3 / 416.1 / 399.0
+     - 357.9 / 364.3 / 337.0
+     - 408.2 / 414.3 / 394.4
+     - 435.4 / 441.3 / 425.5
    * - ``clk`` to ``m_axis_tvalid``, hold
-     - 252.3 / 248.3 (late) / 182.3
-     - 184.5 / 180.9 (late) / 131.7
-     - 145.5 / 142.1 (late) / 102.1
+     - 219.7 / 215.3 (late) / 154.9
+     - 157.9 / 153.4 (late) / 109.2
+     - 121.2 / 116.9 (late) / 82.1
    * - ``clk`` to ``m_axis_tdata``, setup
-     - 398.7 / 405.2 / 379.8
-     - 441.6 / 447.7 / 429.3
-     - 464.8 / 470.8 / 456.4
+     - 384.1 / 390.6 / 364.6
+     - 433.3 / 439.5 / 420.8
+     - 460.1 / 466.2 / 451.6
    * - ``s_axis_tdata``, setup
-     - 282.0 / 273.8 / 247.9
-     - 355.8 / 348.7 / 330.1
-     - 394.4 / 387.8 / 373.5
+     - 233.1 / 224.9 / 195.3
+     - 327.0 / 319.8 / 298.7
+     - 376.9 / 370.3 / 353.9
    * - ``s_axis_tdata``, hold
-     - 72.9 / 79.0 / 56.4
-     - 39.2 / 45.0 / 28.6
-     - 20.5 / 26.3 / 13.5
+     - 110.3 / 116.2 / 89.1
+     - 63.3 / 69.2 / 49.0
+     - 34.8 / 40.6 / 24.9
    * - ``m_axis_tready``, setup
-     - 89.1 / 80.8 / 44.3
-     - 184.9 / 177.7 / 149.3
-     - 227.6 / 220.9 / 196.5
+     - 84.4 / 76.1 / 40.3
+     - 172.0 / 164.7 / 136.6
+     - 213.4 / 206.7 / 182.4
    * - ``m_axis_tready``, hold
-     - 65.0 / 70.9 / 46.6
-     - 41.6 / 47.3 / 29.2
-     - 33.9 / 39.8 / 25.1
+     - 83.8 / 89.6 / 65.8
+     - 57.5 / 63.3 / 45.5
+     - 44.6 / 50.4 / 40.9
 
-Every model figure is within 8.2 ps of the block's without derates, so all
+Every model figure is within 8.3 ps of the block's without derates, so all
 21 pass. The model is 5.8 to 6.5 ps pessimistic on output setup and input
-hold, and 3.4 to 8.2 ps optimistic on output hold and input setup, at every
-corner. The cause of these differences has not been traced. The SS and FF
+hold, and 4.3 to 8.3 ps optimistic on output hold and input setup, at every
+corner, as on R3. The cause of these differences has not been traced. The SS and FF
 views that ORFS wrote from R3 before, from the flow's SDC with its port
 drivers, fail all 14 rows of their corners by 13 to 35 ps, which is the
 ``clk`` driver counted into every arc.
 
-The other rows of the check, all passing on R3:
+The other rows of the check, all passing on R6:
 
 - Hand-off SDCs: the port slacks of each of the six, timed on the routed
   block, equal the sign-off's of its mode and corner within 0.01 ps on
-  1,017 or 1,018 port paths (tolerance 0.05 ps).
+  1,015 port paths (tolerance 0.05 ps).
 - LEF against the database: the outline is 288.144 x 147.96 um in both.
   The 295 signal pins have the shape, layer and place of the database's,
   132 on the west edge on M4, 144 on the east edge on M4 and 19 on the south
