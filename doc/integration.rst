@@ -11,7 +11,7 @@ and slew at FF (see the run record), so these views are for trial
 integration only. Timing, pins and the outline do not depend on the faults
 that failed: the lost routing patches change neither the wires' timing nor
 any pin. ``make handoff HANDOFF_RUN=R6`` ran in full in the same clean
-checkout after ``make signoff``, reused every flow stage, and took 35
+checkout after ``make signoff``, reused every flow stage, and took 40
 minutes beside other runs.
 
 Hand-off views
