@@ -251,3 +251,35 @@ register mean of 421.8 ps), and on the extracted wires it arrives 58 ps
 before their mean (314.2 against 372.2 ps), which the write side pays for.
 The tree step judges the RAM clocks on the estimate, and the estimate's
 error on the RAM buffers' long wires is not yet allowed for.
+
+R6b: the corrected ECO stage on R6's routed database
+----------------------------------------------------
+
+R6b takes R6's routed base database (``base/5_route.odb``, 0 router
+violations) through the ECO stage of commit ``0363d3e``, with its own
+extraction session and the SLVT recovery, and through the stock finishing
+steps, in a work folder of its own::
+
+   make eco-stage final-stage FLOW_WORK=build/eco-test
+   signoff run signoff/royan_crf.toml -D flow=build/eco-test -D variant=eco -j 6 -v --out build/signoff/r6b
+
+It is an ECO on a routed database, not a rebuild, and its folder reuses
+R6's files up to detailed routing. The ECO log gives the same 580 SLVT
+swaps as R6, then::
+
+   ECO SLVT share before recovery: 29264 of 116437 cells, 25.13%, 1320 over the 24.0% target
+   ECO SLVT recovery: 19847 SLVT cells with over 60 ps of setup slack
+   ECO SLVT recovery setup pass 1: 4 endpoints under 10 ps, 0 cells back to SLVT
+   ECO SLVT recovery slew: 0 drivers back to SLVT
+   ECO SLVT recovery: 1320 cells to LVT; share 27944 of 116437 cells, 24.00%
+
+The stage's database kept all 204,738 patches, and the GDS merge printed no
+"Joining path" warning. Verdict: **SIGNOFF FAIL, 28 checks pass, electrical
+fails** with the same 20 slew pins at FF as R6. Routing (0 violations, 0
+opens, 0 shorts), DRC (0 markers in judged rules on 87 of 435 windows, 0
+wires missing from the GDS) and LVS (0 shorts, 0 opens) pass, and the
+record check passes against R6's figures. Setup and hold are R6's to the
+femtosecond (+1.596 ps at SS, +0.827 ps at FF): the 1,320 recovered cells
+are off the worst paths, and the patches do not change the timing. ``make
+check-vt-mix`` on R6b: 24.0% of 116,437 cells, PASS. Excerpt:
+``runs/excerpts/r6b_summary.txt``.

@@ -179,6 +179,16 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 116,437
      - 14,964 (sign-off figure)
      - :doc:`r6_release`
+   * - R6b
+     - R6's routed database through the ECO stage of ``0363d3e`` (own extraction session, SLVT recovery), GDS, full sign-off: FAIL on slew at FF only
+     - +1.6 (sign-off)
+     - 0
+     - +0.8
+     - 0
+     - router 0; sign-off routing 0; deck 0 (87 of 435 windows)
+     - 116,437
+     - 
+     - :doc:`r6_release`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the
