@@ -95,6 +95,22 @@ committed. Excerpts: ``runs/excerpts/r6_summary.txt`` and
    * - mutants, coverage
      - 28 of 30 and 18 of 20; 100% lines, 99.6% branches
 
+Release bars and hand-off views
+-------------------------------
+
+On the same database, in the same clean checkout::
+
+   signoff run signoff/royan_crf.toml -D flow=build/flow -D variant=eco --release -j 4 -v --out build/signoff/release
+   make handoff HANDOFF_RUN=R6
+
+The release run ends in **SIGNOFF FAIL**, 25 checks passing and routing,
+drc, lvs and electrical failing as above; its record check passes against
+the figures that ``make signoff`` recorded. ``make handoff`` reused every
+flow stage, wrote the GDS, LEF, both netlists, three SPEF, six SDCs and
+three timing models in 40 minutes, and its check passes on all 54 rows
+(integration notes, check of the views). Those views come from a database
+that is not signed off.
+
 Cause of the routing, drc and lvs failures
 ------------------------------------------
 

@@ -10,76 +10,91 @@ the SS corner.
 
 ![Routed layout](doc/images/routed.png)
 
-Run R2 after detailed routing (GDS, signal layers M2 to M7 with the power
-straps on M5 to M7). The blank areas are the RAMs, which are empty cells in
-the GDS: the two staging RAMs in the middle third against the north and
-south edges, and the six segment-buffer RAMs in the east third. R3 changed
-no wire of it, only cells' threshold flavour and the pin shapes. The placed
-picture with the units coloured is [doc/images/placed.png](doc/images/placed.png)
-(run P3). `make routed-picture` draws the routed one from the final GDS.
+Run R6b after detailed routing (GDS, signal layers M2 to M7 with the power
+straps on M5 to M7; `make routed-picture`). The blank areas are the RAMs,
+which are empty cells in the GDS: the two staging RAMs in the middle third
+against the north and south edges, and the six segment-buffer RAMs in the
+east third. The placed picture with the units coloured is
+[doc/images/placed.png](doc/images/placed.png) (run P3).
 
-**Status: not signed off.** The full sign-off of run R3 ends in SIGNOFF
-FAIL with 27 checks passing and one failing: electrical, where 4 pins of
-one net in lane 0 are over the 0.32 ns slew limit at SS (by up to
-18.6 ps), in both modes. Its two rows (mode func and mode shift) are the whole of
-[signoff/pending](signoff/pending). Setup and hold are met at every corner
-in both modes, and DRC, LVS, routing, IR drop and power pass.
+## Status: not signed off
 
-R3 is the routed R2 (RTL of commit `8583d40`, hooks of commit `ec7ecfc`)
-after the timing ECO stage of commit `556c546` (510 cells swapped to
-their SLVT twins, pins narrowed) and the stock finishing steps. Function
-figures come from commit `8583d40`; flow and sign-off figures from the full
-sign-off run on R3 (run records in [runs/](runs/runs.rst), report excerpts
-in [runs/excerpts/](runs/excerpts), figures in
-[runs/signoff.csv](runs/signoff.csv)). A rebuild from this commit draws the
-pins 0.024 um across from the floorplan on, where R2 drew them at 0.048 um
-and R3 narrowed them, so its routing will not repeat R2's to the wire.
+Release 1.0 was to be commit `1b26aff`, rebuilt and signed off from a clean
+checkout by the one command `make signoff` (run R6: a fresh clone with an
+empty build folder, 2 h 40 min to GDS at 8 threads, then the own checks and
+the sign-off). **R6 ends in SIGNOFF FAIL**, so the block is not signed off
+and no release is declared. `signoff run --release` on the same database
+fails on the same checks (run record R6). `make handoff` ran in full in the
+same clean checkout after `make signoff`, reusing every stage, and its
+54-row check of the views against the floorplan and the sign-off passes
+([doc/integration.rst](doc/integration.rst)); the views come from a
+database that is not signed off. What failed, and what has changed since:
 
-RTL freeze: commit `8583d40`. From then on an RTL change needs a reason from
-a report, a review finding or a failing test, recorded with it. The outline is
-fixed at freeze: die 288.144 x 147.96 um, core 281.664 x 141.48 um
-(39,851 um2, 524 rows, aspect 1.991), 53.44% utilization at floorplan with
-the frozen RTL's synthesis.
+- **routing, drc, lvs** (42,106 routing findings, 36,953 deck markers in
+  judged rules, 13 wires missing from the GDS): the ECO stage extracted the
+  wires inside the session that wrote its database, and
+  `extract_parasitics` removed the router's 204,738 patches. Fixed in
+  commit `0363d3e` (extraction in a session of its own). R6b is R6's routed
+  database through the corrected ECO stage and the finishing steps:
+  its sign-off passes routing (0 violations), DRC (0 markers in judged
+  rules on 87 of 435 windows) and LVS, 28 checks in all, and fails only on
+  the slew below.
+- **electrical, slew at FF** (20 pins of one 102-sink net in the output
+  unit, up to 333.7 ps against 320 ps; SS and TT pass): the placement
+  estimate put the net at half its extracted slew, beyond any repair
+  margin. Nets over 48 sinks are now split in the flow (commit `bb42360`),
+  not yet through a whole flow. This is the third attempt on the slew class
+  (R3 driver swaps, R4 buffers with reroute, R6 margins), so its rows stand
+  in [signoff/pending](signoff/pending).
+- **SLVT share** (own check, 25.1% against 25%): the ECO stage now returns
+  slack-rich SLVT cells to LVT down to 24% (commit `bb42360`; 24.00% in R6b).
+
+Run R7, a clean `make signoff` of commit `0363d3e` with all three fixes,
+was started in the session that wrote this README and had not ended
+when it was committed; it has no record yet.
+
+Figures below are from R6 (commit `1b26aff`) unless a row names R6b; run
+records are in [runs/](runs/runs.rst), report excerpts in
+[runs/excerpts/](runs/excerpts), and [runs/signoff.csv](runs/signoff.csv)
+is R6's record. RTL freeze: commit `8583d40`; the outline is fixed at
+freeze: die 288.144 x 147.96 um, core 281.664 x 141.48 um (39,851 um2, 524
+rows, aspect 1.991), 53.44% utilization at floorplan.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 943 ps, slack >= 0 | +10.1 ps at SS (R2 before the ECO: -34.9 ps, 76 endpoints); +149.3 ps TT, +196.5 ps FF | R3, `signoff run` |
-| hold at FF | slack >= 0 | +2.2 ps at FF, +7.9 ps TT, +19.0 ps SS, both modes | R3, `signoff run` |
-| throughput | at most 31.5 cycles per 8x8 area | 31.50 (25.20 with five lanes) | bench `workload` |
-| latency | at most 64 cycles, identical for every segment | 57 on every counted segment of every run | bench, all runs |
-| parse lanes | one symbol per cycle, no exception | single-cycle loop, no exception in either SDC; routed loop slack 225.7 to 275.6 ps at SS with extracted wires | R3, `make report-lane-loops` |
-| SLVT share | at most 25% of cells | 23.3% of 124,937 cells, routed | R3, `make check-vt-mix` |
-| outline | 2:1 rectangle, 54% starting utilization | core 281.664 x 141.48 um (1.991:1), 53.44% | R2, `make check-floorplan` |
-| cells | about 50,000 (estimate) | 114,429 synthesized, 124,937 routed (fill and taps aside) | R3 |
-| RAMs | two 64x256, six 256x64 | 7,326 um2 of RAMs, all eight placed | R3 |
-| modes | func and scan shift at 100 MHz | both signed off at SS, TT and FF; shift setup +4.74 ns or more, hold met | R3, `signoff run` |
-| scan | 8 chains, about equal | 8 chains of 1,069 to 1,070 flops; the shift simulation passes on the final netlist | R3, `make scan-sim` |
-| clock tree | one tree from `clk`, skew and insertion reported | late insertion 340.3 to 439.9 ps at SS, skew 99.6 ps (94.4 ps over registers) | R3, `make report-clock-tree` |
-| reset | no control output unknown after reset | passes (four-state Icarus run) | `make reset-x` |
-| static IR drop | at most 3% per rail | VDD 1.917% (13.4 mV), VSS 1.493% (10.5 mV) | R3, `signoff run` |
-| power | reported | 61.64 mW at TT on the workload run, 37.3 mW of it in the RAMs | R3, `signoff run` |
-| DRC, LVS | clean | deck: 0 markers on 87 of 435 windows, and 0 on a second draw (`--seed 2`); LVS traced (no device deck for the kit): 0 shorts, 0 opens; router 0 violations | R3, `signoff run` |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (four survivors, see doc/verification.rst) | R3, `signoff run` |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | R3, `signoff run` |
-| logic sign-off | netlist equal to synthesis and RTL | size, structure, crossings, equiv, gatesim, rtl pass | R3, `signoff run` |
-| slew | Liberty limits | 4 pins over at SS by up to 18.6 ps, both modes (open); 0 at TT and FF | R3, `signoff run` |
+| core clock, setup at SS with OCV | 943 ps, slack >= 0 | +1.6 ps at SS (routed base before the ECO stage: -23.5 ps, 98 endpoints); +136.6 ps TT, +182.4 ps FF | R6, `make signoff` |
+| hold | slack >= 0 | +0.8 ps at FF, +5.7 ps TT, +11.4 ps SS, both modes | R6 |
+| throughput | at most 31.5 cycles per 8x8 area | 31.50 (25.20 with five lanes) | bench `workload`, R6 |
+| latency | at most 64 cycles, identical for every segment | 57 on each of the 6 segments of the sustained run ([list](runs/latency_segments.rst)) | R6 |
+| parse lanes | one symbol per cycle, no exception | single-cycle loop, no exception in either SDC; loop slack 220.3 to 263.0 ps at SS, extracted ([lane report](runs/lane_report.rst)) | R6, `make report-lane-loops` |
+| SLVT share | at most 25% of cells | 25.1% of 116,437 cells (fails); 24.00% in R6b | R6, R6b, `make check-vt-mix` |
+| outline | 2:1 rectangle, 54% starting utilization | core 281.664 x 141.48 um (1.991:1), 53.44%; die 42,634 um2 (goal at most 42,634) | R6 |
+| cells | about 50,000 (estimate) | 114,421 synthesized, 116,437 placed and routed (fill and taps aside) | R6 |
+| RAMs | two 64x256, six 256x64 | 7,326 um2 of RAMs, all eight placed | R6 |
+| modes | func and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +4.69 ns or more, hold met | R6 |
+| scan | 8 chains, about equal | 8 chains of 1,069 to 1,070 flops; the shift simulation passes on the final netlist | R6, `make scan-sim` |
+| clock tree | one tree from `clk`, skew and insertion reported | register late arrival 328.8 to 424.7 ps at SS, skew 95.9 ps (71.1 ps at FF); hold buffers 1,074 by the repairs' count (R2: 10,189) | R6, `make report-clock-tree` |
+| reset | no control output unknown after reset | passes (four-state Icarus run) | R6, `make reset-x` |
+| static IR drop | at most 3% per rail | VDD 1.921% (13.4 mV), VSS 1.494% (10.5 mV) | R6 |
+| power | reported | 61.62 mW at TT on the workload run, 37.32 mW of it in the RAMs | R6 |
+| DRC, LVS | clean | R6 fails (patches lost, see above); R6b passes: sign-off routing check 0 violations, deck 0 markers in judged rules on 87 of 435 windows (29,215 in 17 rules that stock blocks break too, not judged), LVS trace 0 shorts and 0 opens | R6, R6b |
+| slew | Liberty limits | 20 pins over at FF by up to 13.7 ps, both modes (open); SS 315.2 ps and TT 318.0 ps pass | R6 |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (four survivors, see doc/verification.rst) | R6 |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | R6 |
+| logic sign-off | netlist equal to synthesis and RTL | size, structure, crossings, equiv, gatesim, rtl pass | R6 |
 
-Open, with reasons: the slew item above (its driver is already the fastest
-twin of its cell, so it needs a larger driver or a buffer with new routing).
-Two attempts are recorded in [runs/r3_timing_eco.rst](runs/r3_timing_eco.rst):
-driver swaps, which cleared the FF misses only, and buffers with a reroute
-of three nets (run R4), which cleared the slew but left those nets and the
-`clk` port net open, with no router violation; that step is not in the
-flow.
-Weaknesses that pass today: hold repair added 10,189 buffers in R2, because
-gated and ungated branches of the tree are 80 to 250 ps apart; the DRC deck
-ran on two draws of 87 sampled windows of 435, which do not cover the die;
-`make handoff` itself, which rebuilds first, has not been run (its timing
-views and LEF were written from R3 by the same commands, one corner a
-session: clock to `m_axis_tvalid` 570 ps in the slow view, 335 ps in the
-fast one); the rtl proof leaves 10 of 27,137 compare
-points (predictor `mean`) to random cycles; the cell count is 2.3 times the
-50,000 estimate.
+Weaknesses that pass today: register skew is 95.9 ps at SS, far from the
+40 ps aimed at, and the tree step sets the RAM clocks on the placement
+estimate, which put the segment-buffer RAMs 58 ps early once routed, so
+their write side holds the worst setup path (+1.6 ps); the DRC deck runs on
+87 sampled windows of 435, which do not cover the die; the hand-off views
+were written from R6's database, whose GDS and routing fail sign-off; the
+rtl proof leaves 10 of 27,137 compare points (predictor `mean`) to random
+cycles; the cell count is 2.3 times the 50,000 estimate.
+
+CI (`make ci`) took 14 min 56 s on a clean clone of commit `1b26aff` with an
+empty HOME, pinned to 6 cores beside the release run: synthesis 6 min and
+global placement about 5 min of it, with the function checks beside them.
 
 ## Use
 
