@@ -85,8 +85,8 @@ rows, aspect 1.991), 53.44% utilization at floorplan.
 
 Weaknesses that pass today: register skew is 95.9 ps at SS, far from the
 40 ps aimed at, and the tree step sets the RAM clocks on the placement
-estimate, which put the segment-buffer RAMs 58 ps early once routed, so
-their write side holds the worst setup path (+1.6 ps); the DRC deck runs on
+estimate, which put segment-buffer RAM 5 58 ps before the register mean
+once routed, so its write side holds the worst setup path (+1.6 ps); the DRC deck runs on
 87 sampled windows of 435, which do not cover the die; the hand-off views
 were written from R6's database, whose GDS and routing fail sign-off; the
 rtl proof leaves 10 of 27,137 compare points (predictor `mean`) to random
