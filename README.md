@@ -92,9 +92,10 @@ were written from R6's database, whose GDS and routing fail sign-off; the
 rtl proof leaves 10 of 27,137 compare points (predictor `mean`) to random
 cycles; the cell count is 2.3 times the 50,000 estimate.
 
-CI (`make ci`) took 14 min 56 s on a clean clone of commit `1b26aff` with an
-empty HOME, pinned to 6 cores beside the release run: synthesis 6 min and
-global placement about 5 min of it, with the function checks beside them.
+CI (`make ci`) took 16 min 6 s on a clean clone of commit `c1ef3ac` with an
+empty HOME, pinned to 6 cores beside run R7 (14 min 56 s for `1b26aff`
+beside R6): synthesis about 6 min and global placement about 5 min of it,
+with the function checks beside them.
 
 ## Use
 
