@@ -189,6 +189,16 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 116,437
      - 
      - :doc:`r6_release`
+   * - R7
+     - clean ``make signoff`` of ``0363d3e`` (fanout limit, ECO extraction in its own session, SLVT recovery), GDS, full sign-off: FAIL on hold of input-port paths only
+     - +11.6 (sign-off)
+     - 0
+     - -15.8 at FF (104 endpoints), -21.3 at SS
+     - 0
+     - router 0; sign-off routing 0; deck 0 (87 of 435 windows)
+     - 116,048
+     - 14,918 (sign-off figure)
+     - :doc:`r7_rebuild`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the
