@@ -10,7 +10,7 @@ the SS corner.
 
 ![Routed layout](doc/images/routed.png)
 
-Run R6b after detailed routing (GDS, signal layers M2 to M7 with the power
+Run R7 after detailed routing (GDS, signal layers M2 to M7 with the power
 straps on M5 to M7; `make routed-picture`). The blank areas are the RAMs,
 which are empty cells in the GDS: the two staging RAMs in the middle third
 against the north and south edges, and the six segment-buffer RAMs in the
@@ -19,78 +19,71 @@ east third. The placed picture with the units coloured is
 
 ## Status: not signed off
 
-Release 1.0 was to be commit `1b26aff`, rebuilt and signed off from a clean
-checkout by the one command `make signoff` (run R6: a fresh clone with an
-empty build folder, 2 h 40 min to GDS at 8 threads, then the own checks and
-the sign-off). **R6 ends in SIGNOFF FAIL**, so the block is not signed off
-and no release is declared. `signoff run --release` on the same database
-fails on the same checks (run record R6). `make handoff` ran in full in the
-same clean checkout after `make signoff`, reusing every stage, and its
-54-row check of the views against the floorplan and the sign-off passes
-([doc/integration.rst](doc/integration.rst)); the views come from a
-database that is not signed off. What failed, and what has changed since:
+The latest clean rebuild is run R7: `make signoff` on a fresh clone of
+commit `0363d3e` with an empty build folder (2 h 40 min to GDS at 8 threads,
+then the own checks and the sign-off). **R7 ends in SIGNOFF FAIL on one
+check, slack: hold of input-port paths** misses by up to 15.8 ps at FF on
+104 paths (97 of them `s_axis_tdata` into `u_input/beat_data`), and by up
+to 21.3 ps at SS (`scan_in[4]` into a chain's first flop). The other 27
+checks pass, among them routing, DRC, LVS and slew, and so do all six own
+checks. The cause is in the flow: after the tree it times the ports against
+the register that the constraints chose at the tree step, on the placement
+estimate, as the one at the mean clock arrival, while the sign-off counts
+from the mean of the routed tree, where the input registers arrive 40 ps
+late (run record R7). The fix, reading the constraints again at global
+route and in the ECO session with a hold margin on port paths, is not yet
+made or run.
 
-- **routing, drc, lvs** (42,106 routing findings, 36,953 deck markers in
-  judged rules, 13 wires missing from the GDS): the ECO stage extracted the
-  wires inside the session that wrote its database, and
-  `extract_parasitics` removed the router's 204,738 patches. Fixed in
-  commit `0363d3e` (extraction in a session of its own). R6b is R6's routed
-  database through the corrected ECO stage and the finishing steps:
-  its sign-off passes routing (0 violations), DRC (0 markers in judged
-  rules on 87 of 435 windows) and LVS, 28 checks in all, and fails only on
-  the slew below.
-- **electrical, slew at FF** (20 pins of one 102-sink net in the output
-  unit, up to 333.7 ps against 320 ps; SS and TT pass): the placement
-  estimate put the net at half its extracted slew, beyond any repair
-  margin. Nets over 48 sinks are now split in the flow (commit `bb42360`),
-  not yet through a whole flow. This is the third attempt on the slew class
-  (R3 driver swaps, R4 buffers with reroute, R6 margins), so its rows stand
-  in [signoff/pending](signoff/pending).
-- **SLVT share** (own check, 25.1% against 25%): the ECO stage now returns
-  slack-rich SLVT cells to LVT down to 24% (commit `bb42360`; 24.00% in R6b).
+Release 1.0 is not declared. The release candidate was commit `1b26aff`
+(run R6, the same one command on a clean clone): it failed routing, DRC and
+LVS, because the ECO stage's extraction removed the router's 204,738
+patches, and slew at FF on one 102-sink net; `signoff run --release` on its
+database failed on the same checks. R7 carries the fixes for both, and an
+SLVT recovery step that holds the share at 24% (run records R6 and R7;
+R6b is R6's routed database through the corrected ECO stage). `make
+handoff` ran in full in R6's clean checkout, and its 54-row check of the
+views against the floorplan and the sign-off passes
+([doc/integration.rst](doc/integration.rst), figures from R6); those views
+come from a database that is not signed off.
 
-Run R7, a clean `make signoff` of commit `0363d3e` with all three fixes,
-was started in the session that wrote this README and had not ended
-when it was committed; it has no record yet.
-
-Figures below are from R6 (commit `1b26aff`) unless a row names R6b; run
-records are in [runs/](runs/runs.rst), report excerpts in
+Figures below are from R7 (commit `0363d3e`) unless a row names another
+run; run records are in [runs/](runs/runs.rst), report excerpts in
 [runs/excerpts/](runs/excerpts), and [runs/signoff.csv](runs/signoff.csv)
-is R6's record. RTL freeze: commit `8583d40`; the outline is fixed at
+is R7's record. RTL freeze: commit `8583d40`; the outline is fixed at
 freeze: die 288.144 x 147.96 um, core 281.664 x 141.48 um (39,851 um2, 524
 rows, aspect 1.991), 53.44% utilization at floorplan.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 943 ps, slack >= 0 | +1.6 ps at SS (routed base before the ECO stage: -23.5 ps, 98 endpoints); +136.6 ps TT, +182.4 ps FF | R6, `make signoff` |
-| hold | slack >= 0 | +0.8 ps at FF, +5.7 ps TT, +11.4 ps SS, both modes | R6 |
-| throughput | at most 31.5 cycles per 8x8 area | 31.50 (25.20 with five lanes) | bench `workload`, R6 |
-| latency | at most 64 cycles, identical for every segment | 57 on each of the 6 segments of the sustained run ([list](runs/latency_segments.rst)) | R6 |
-| parse lanes | one symbol per cycle, no exception | single-cycle loop, no exception in either SDC; loop slack 220.3 to 263.0 ps at SS, extracted ([lane report](runs/lane_report.rst)) | R6, `make report-lane-loops` |
-| SLVT share | at most 25% of cells | 25.1% of 116,437 cells (fails); 24.00% in R6b | R6, R6b, `make check-vt-mix` |
-| outline | 2:1 rectangle, 54% starting utilization | core 281.664 x 141.48 um (1.991:1), 53.44%; die 42,634 um2 (goal at most 42,634) | R6 |
-| cells | about 50,000 (estimate) | 114,421 synthesized, 116,437 placed and routed (fill and taps aside) | R6 |
-| RAMs | two 64x256, six 256x64 | 7,326 um2 of RAMs, all eight placed | R6 |
-| modes | func and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +4.69 ns or more, hold met | R6 |
-| scan | 8 chains, about equal | 8 chains of 1,069 to 1,070 flops; the shift simulation passes on the final netlist | R6, `make scan-sim` |
-| clock tree | one tree from `clk`, skew and insertion reported | register late arrival 328.8 to 424.7 ps at SS, skew 95.9 ps (71.1 ps at FF); hold buffers 1,074 by the repairs' count (R2: 10,189) | R6, `make report-clock-tree` |
-| reset | no control output unknown after reset | passes (four-state Icarus run) | R6, `make reset-x` |
-| static IR drop | at most 3% per rail | VDD 1.921% (13.4 mV), VSS 1.494% (10.5 mV) | R6 |
-| power | reported | 61.62 mW at TT on the workload run, 37.32 mW of it in the RAMs | R6 |
-| DRC, LVS | clean | R6 fails (patches lost, see above); R6b passes: sign-off routing check 0 violations, deck 0 markers in judged rules on 87 of 435 windows (29,215 in 17 rules that stock blocks break too, not judged), LVS trace 0 shorts and 0 opens | R6, R6b |
-| slew | Liberty limits | 20 pins over at FF by up to 13.7 ps, both modes (open); SS 315.2 ps and TT 318.0 ps pass | R6 |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (four survivors, see doc/verification.rst) | R6 |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | R6 |
-| logic sign-off | netlist equal to synthesis and RTL | size, structure, crossings, equiv, gatesim, rtl pass | R6 |
+| core clock, setup at SS with OCV | 943 ps, slack >= 0 | +11.6 ps at SS (routed base before the ECO stage: -9.8 ps); +184.0 ps TT, +250.3 ps FF | R7, `make signoff` |
+| hold | slack >= 0 | **fails**: -15.8 ps at FF (104 input-port paths), -17.6 ps TT, -21.3 ps SS, both modes; R6: +0.8 ps at FF | R7 |
+| throughput | at most 31.5 cycles per 8x8 area | 31.50 (25.20 with five lanes) | bench `workload`, R7 |
+| latency | at most 64 cycles, identical for every segment | 57 on each of the 6 segments of the sustained run ([list](runs/latency_segments.rst)) | R7 |
+| parse lanes | one symbol per cycle, no exception | single-cycle loop, no exception in either SDC; loop slack 203.2 to 231.1 ps at SS, extracted ([lane report](runs/lane_report.rst)) | R7, `make report-lane-loops` |
+| SLVT share | at most 25% of cells | 24.0% of 116,048 cells (R6: 25.1%, before the recovery step) | R7, `make check-vt-mix` |
+| outline | 2:1 rectangle, 54% starting utilization | core 281.664 x 141.48 um (1.991:1), 53.44%; die 42,634 um2 (goal at most 42,634) | R7 |
+| cells | about 50,000 (estimate) | 114,421 synthesized, 116,048 placed and routed (fill and taps aside) | R7 |
+| RAMs | two 64x256, six 256x64 | 7,326 um2 of RAMs, all eight placed | R7 |
+| modes | func and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +4.75 ns or more; hold as above | R7 |
+| scan | 8 chains, about equal | 8 chains of 1,069 to 1,070 flops; the shift simulation passes on the final netlist | R7, `make scan-sim` |
+| clock tree | one tree from `clk`, skew and insertion reported | register late arrival 344.4 to 417.5 ps at SS, skew 73.1 ps (53.6 ps at FF); hold buffers 1,358 by the repairs' count (R2: 10,189) | R7, `make report-clock-tree` |
+| reset | no control output unknown after reset | passes (four-state Icarus run) | R7, `make reset-x` |
+| static IR drop | at most 3% per rail | VDD 1.915% (13.4 mV), VSS 1.495% (10.5 mV) | R7 |
+| power | reported | 61.47 mW at TT on the workload run, 37.32 mW of it in the RAMs | R7 |
+| DRC, LVS | clean | router and sign-off routing check 0 violations; deck 0 markers in judged rules on 87 of 435 windows (29,018 in 17 rules that stock blocks break too, not judged); LVS trace 0 shorts, 0 opens | R7 |
+| slew | Liberty limits | 0 pins over; worst 296.1 ps at SS, 244.7 ps at FF (R6: 20 pins over at FF) | R7 |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (four survivors, see doc/verification.rst) | R7 |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | R7 |
+| logic sign-off | netlist equal to synthesis and RTL | size, structure, crossings, equiv, gatesim, rtl pass | R7 |
 
-Weaknesses that pass today: register skew is 95.9 ps at SS, far from the
+Weaknesses that pass today: register skew is 73.1 ps at SS, far from the
 40 ps aimed at, and the tree step sets the RAM clocks on the placement
-estimate, which put segment-buffer RAM 5 58 ps before the register mean
-once routed, so its write side holds the worst setup path (+1.6 ps); the DRC deck runs on
-87 sampled windows of 435, which do not cover the die; the hand-off views
-were written from R6's database, whose GDS and routing fail sign-off; the
-rtl proof leaves 10 of 27,137 compare points (predictor `mean`) to random
-cycles; the cell count is 2.3 times the 50,000 estimate.
+estimate, which shifts them by up to 60 ps once routed; the input-port
+registers sit 40.0 ps after the mean, near the sign-off's 47.2 ps port-skew
+limit; the DRC deck runs on 87 sampled windows of 435, which do not cover
+the die; the hand-off views were written from R6's database, which is not
+signed off; the rtl proof leaves 10 of 27,137 compare points (predictor
+`mean`) to random cycles; the cell count is 2.3 times the 50,000 estimate.
 
 CI (`make ci`) took 16 min 6 s on a clean clone of commit `c1ef3ac` with an
 empty HOME, pinned to 6 cores beside run R7 (14 min 56 s for `1b26aff`
