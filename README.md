@@ -78,7 +78,8 @@ rows, aspect 1.991), 53.44% utilization at floorplan.
 
 Weaknesses that pass today: register skew is 73.1 ps at SS, far from the
 40 ps aimed at, and the tree step sets the RAM clocks on the placement
-estimate, which shifts them by up to 60 ps once routed; the input-port
+estimate, which put one segment-buffer RAM 58 ps before the register mean
+once routed in R6; the input-port
 registers sit 40.0 ps after the mean, near the sign-off's 47.2 ps port-skew
 limit; the DRC deck runs on 87 sampled windows of 435, which do not cover
 the die; the hand-off views were written from R6's database, which is not
