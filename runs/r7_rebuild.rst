@@ -175,3 +175,14 @@ The next change, not yet made or run: read the mode constraints again at
 global route and in the ECO session, so that the port budgets count from
 the current tree, and give the hold repair of port paths their own margin
 at global route, where buffers can still be added.
+
+Hand-off views
+--------------
+
+``make handoff HANDOFF_RUN=R7`` ran in full in the same clean checkout,
+beside the own checks and the sign-off, reused every flow stage and took 35
+minutes; its check passes on all 54 rows (for example ``clk`` to
+``m_axis_tvalid`` setup at SS: model 333.1 ps, block without derates
+339.8 ps, sign-off 311.1 ps). The integration notes keep R6's figures. The
+views of R7 carry the hold misses above, which the timing models show only
+as the sign-off's port slacks do.
