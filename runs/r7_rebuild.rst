@@ -183,6 +183,5 @@ Hand-off views
 beside the own checks and the sign-off, reused every flow stage and took 35
 minutes; its check passes on all 54 rows (for example ``clk`` to
 ``m_axis_tvalid`` setup at SS: model 333.1 ps, block without derates
-339.8 ps, sign-off 311.1 ps). The integration notes keep R6's figures. The
-views of R7 carry the hold misses above, which the timing models show only
-as the sign-off's port slacks do.
+339.8 ps, sign-off 311.1 ps). The integration notes keep R6's figures.
+These views come from a database that fails hold on input-port paths.
