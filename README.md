@@ -86,10 +86,10 @@ the die; the hand-off views were written from R6's database, which is not
 signed off; the rtl proof leaves 10 of 27,137 compare points (predictor
 `mean`) to random cycles; the cell count is 2.3 times the 50,000 estimate.
 
-CI (`make ci`) took 16 min 6 s on a clean clone of commit `c1ef3ac` with an
-empty HOME, pinned to 6 cores beside run R7 (14 min 56 s for `1b26aff`
-beside R6): synthesis about 6 min and global placement about 5 min of it,
-with the function checks beside them.
+CI (`make ci`) took 11 min 33 s on a clean clone of commit `71ebf01` with an
+empty HOME and the machine's 15 cores to itself, and 16 min 6 s for
+`c1ef3ac` pinned to 6 cores beside run R7: synthesis about 6 min and global
+placement about 5 min of it, with the function checks beside them.
 
 ## Use
 
