@@ -294,6 +294,29 @@ and does not read the limit. In run R7 the placement repair split 270
 nets for fanout, and no pin ended over the slew limit at any corner (worst
 296.1 ps at SS).
 
+Input hold margin in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the clock arrival of one reference register,
+the one nearest the registers' mean arrival. The flow chooses it once, when
+the clock tree is built, on the placement estimate of the tree's wires, and
+its SDCs carry that choice to the end. Sign-off chooses again on the
+extracted tree. In run R7 the flow chose ``u_config/active_tag[6]`` and
+sign-off ``u_cfl/base[217]``: the ECO session read +2.1 ps of hold at FF on
+the input paths where sign-off read -15.8 ps, an error of 17.9 ps, and
+sign-off failed on the hold of 104 input paths (to the input stage's beat
+register, the scan chains' heads, ``s_axis_tuser`` and ``s_axis_tlast``),
+by up to 21.3 ps at SS.
+
+The flow's branch of ``func.sdc`` therefore sets every input's minimum
+delay 30 ps earlier than the budget (``input_hold_margin``): the 17.9 ps
+error of R7, plus about 8 ps, since the repairs aim at 10 ps of hold
+(``HOLD_SLACK_MARGIN``) and the ECO session of R7 found 2.1 ps left on the
+routed wires, plus a few ps. Hold repair then adds that delay on
+the input paths, which have over 400 ps of setup to spare. Sign-off, the own
+checks and the hand-off SDCs set ``SIGNOFF_MODE`` and keep the budget of
+0 ps. The maximum delays and the output budgets are the same in both.
+
 Exception on ``scan_en``
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -18,7 +18,18 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # Functional sign-off holds scan_en low. The flow leaves it free, so that
   # the scan paths between flops get hold repair.
   set_case_analysis 0 [get_ports scan_en]
+  set input_hold_margin 0
 } else {
+  # The flow writes the port budgets into its own SDCs with the reference
+  # register chosen when the tree is built, on the placement estimate, and
+  # keeps it to the end. Sign-off chooses it again on the routed tree. In
+  # run R7 the two choices were 17.9 ps apart at FF: the ECO session read
+  # +2.1 ps of hold on the input paths where sign-off read -15.8 ps, and
+  # the inputs' registers were clocked up to 40 ps after the mean. The flow
+  # therefore repairs input hold against a minimum input delay 30 ps
+  # earlier than the budget; sign-off and the hand-off SDCs keep the budget.
+  set input_hold_margin 30
+
   # In the flow scan_en is free but still constant in this mode, so its
   # setup paths to the 8,567 scan and clock-gate test enables are not
   # repaired at this period. Both sign-off modes hold scan_en constant, so
@@ -45,7 +56,7 @@ set outside [at_mean_arrival clk]
 # WEST STREAM
 set west_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser*}]
 set_input_delay {*}$outside -max 424 $west_inputs
-set_input_delay {*}$outside -min 0 $west_inputs
+set_input_delay {*}$outside -min [expr {-$input_hold_margin}] $west_inputs
 set_output_delay {*}$outside -max 424 [get_ports s_axis_tready]
 set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
 
@@ -54,19 +65,19 @@ set east_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_t
 set_output_delay {*}$outside -max 377 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 set_input_delay {*}$outside -max 377 [get_ports m_axis_tready]
-set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+set_input_delay {*}$outside -min [expr {-$input_hold_margin}] [get_ports m_axis_tready]
 
 # SOUTH EDGE
 # Reset leaves the same control block as the west stream, so it gets the
 # west stream's budget.
 set_input_delay {*}$outside -max 424 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min [expr {-$input_hold_margin}] [get_ports rst_n]
 
 # The scan ports carry no functional data. Here they take the budget of
 # rst_n so that every port is timed at this clock. Their tester budget is
 # that of mode shift.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 424 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min [expr {-$input_hold_margin}] $scan_inputs
 set_output_delay {*}$outside -max 424 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
