@@ -16,9 +16,10 @@ segments that count for latency comes out at 57 cycles. The same checks
 catch 28 of 30 mutants (18 of 20 in control logic) and reach 100% of lines
 and 99.6% of branches. The RTL's immediate assertions are compiled into
 every bench run, and one that fires ends the run without ``BENCH PASS``. The
-sign-offs of runs R3 and R6 also ran the ten bench runs on the synthesized
+sign-offs of runs R3, R6 and R8 also ran the ten bench runs on the synthesized
 and the final netlists, from three random initial states and from all ones, and all
-of them passed.
+of them passed. R8, the signed-off release run, is named below wherever a
+figure comes from the final database.
 
 Model tests are those of ``make model-test``. All 31 pass on commit
 ``bc0303f``.
@@ -294,40 +295,44 @@ RAMs' abstract, typical-only models.
    * - area and outline
      - fits
      - ``make check-floorplan``, sign-off ``placement``
-     - 53.44% at floorplan against 54%. The placement is legal, with cells
-       and RAMs on 57.7% of the core after hold repair.
-     - R2, R3
+     - 53.44% at floorplan against 54%. The placement is legal; sign-off
+       reads 56.2% utilization on the final database (R2: 57.7% after hold
+       repair).
+     - R2, R3, R8
    * - macro fit
      - fits
      - ``make check-floorplan`` (keep-outs, channels), sign-off ``macros``
      - Both pass. All eight RAMs inside the die, on grid, with no overlap.
-     - R2, R3
+     - R2, R3, R8
    * - pins per edge
      - fits
      - ``make check-floorplan`` (pin sides and layers)
      - Passes.
-     - R2
+     - R2, R8
    * - port paths
      - 491 ps (input) and 538 ps (output) after the external delays
      - sign-off ``slack``, ``make report-path-groups``
-     - Met at every corner. At SS the worst input port path has +40.3 ps
-       (``m_axis_tready`` to the output queue), the worst output port path
-       +295.9 ps (R3: +44.3 and +259.8 ps).
-     - R3, R6
+     - Met at every corner. At SS the worst input port path has +60.0 ps
+       of setup (``m_axis_tready`` to the output queue), the worst output
+       port path +265.5 ps (``scan_out[7]``); input hold is at least
+       +20.6 ps at FF (R6: +40.3 and +295.9 ps of setup; R7 failed input
+       hold by up to 21.3 ps).
+     - R3, R6, R7, R8
    * - segment-buffer read
      - about 430 ps
      - ``make report-path-groups``
-     - +300.8 ps at SS (estimate; R3: +294.1 ps).
-     - R3, R6
+     - +311.3 ps at SS (estimate; R6: +300.8 ps, R3: +294.1 ps).
+     - R3, R6, R8
    * - lane loop
      - about 805 ps in LVT, about 640 ps with SLVT on its critical cells
      - ``make report-lane-loops``, ``make check-vt-mix``
-     - +220.3 to +263.0 ps at SS with extracted wires. SLVT 25.1% of
-       116,437 cells, over the limit of 25% (R3: 23.3%); the ECO stage's
-       recovery step, run on R6's routed database (R6b), leaves 24.00%.
-     - R3, R6, R6b
+     - +199.1 to +225.3 ps at SS with extracted wires. SLVT 24.0% of
+       116,450 cells, under the limit of 25%, after the ECO stage's
+       recovery step (R6: 25.1% before that step existed, R3: 23.3%).
+     - R3, R6, R6b, R8
    * - static IR drop
      - not judged, no strap widths
      - sign-off ``ir``
-     - VDD 1.921%, VSS 1.494% against 3% (estimate).
-     - R3, R6
+     - VDD 1.916%, VSS 1.495% against 3% (estimate; R6: 1.921% and
+       1.494%).
+     - R3, R6, R8

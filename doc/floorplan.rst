@@ -317,6 +317,12 @@ the input paths, which have over 400 ps of setup to spare. Sign-off, the own
 checks and the hand-off SDCs set ``SIGNOFF_MODE`` and keep the budget of
 0 ps. The maximum delays and the output budgets are the same in both.
 
+In run R8, the first with the margin, sign-off reads at least +60.9 ps of
+hold on the input paths at SS, +34.5 ps at TT and +20.6 ps at FF (R7:
+-21.3, -17.6 and -15.8 ps); the hold repairs left about 400 more hold cells
+in the netlist than in R7 (1,760 against 1,358), and the setup of the input
+paths stays at +60.0 ps or more at SS.
+
 Exception on ``scan_en``
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

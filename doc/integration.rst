@@ -4,15 +4,12 @@ Integration notes
 Royan-CRF is delivered as one hard block on ASAP7. Both decoder cores of the
 SoC instantiate the same block, from the same views. These notes give what
 the chip integration must provide and what it can rely on. Figures are from
-run R6, the clean rebuild of commit ``1b26aff`` by ``make signoff``, and its
-full sign-off (run record "R6: release rebuild from a clean checkout, full
-sign-off"). R6 is not signed off: its sign-off fails on routing, DRC, LVS
-and slew at FF (see the run record), so these views are for trial
-integration only. Timing, pins and the outline do not depend on the faults
-that failed: the lost routing patches change neither the wires' timing nor
-any pin. ``make handoff HANDOFF_RUN=R6`` ran in full in the same clean
-checkout after ``make signoff``, reused every flow stage, and took 40
-minutes beside other runs.
+run R8, the release run: the clean rebuild of commit ``02540fc`` by ``make
+signoff``, which ends in SIGNOFF PASS, and its full sign-off (run record
+"R8: release rebuild with the input hold margin"). ``make handoff
+HANDOFF_RUN=R8`` ran in full in the same clean checkout after ``make
+signoff``, reused every flow stage, and took 24 minutes beside the
+sign-off's ``--release`` run.
 
 Hand-off views
 --------------
@@ -52,15 +49,15 @@ OpenROAD session with its corner alone, because with several corners loaded
 the fast model takes the slow clock-to-output. The models are written
 without a driver on the ports, so that the driver's delay on ``clk`` is not
 counted into every arc. Instead, each input is given the slew that the
-sign-off's ``BUFx2`` driver gives it. On ``clk`` that is 106.8 ps rising and
-80.1 ps falling at SS, 70.6 and 58.1 ps at TT, and 51.3 and 44.8 ps at FF.
+sign-off's ``BUFx2`` driver gives it. On ``clk`` that is 108.6 ps rising and
+81.4 ps falling at SS, 71.7 and 59.0 ps at TT, and 52.0 and 45.5 ps at FF.
 
 The models have no OCV derate, and each clock-to-output arc is the late
 one. A chip that times the block by its model must therefore apply its own
 derates to the model's arcs and keep a margin at the block's ports. Timed
-without derates, the model's setup and hold slacks at the ports were 7 to
-45 ps better than the sign-off's, and its hold slack at ``m_axis_tvalid``
-43 to 70 ps better (table below). The netlist and SPEF with the hand-off
+without derates, the model's setup and hold slacks at the ports were 9 to
+44 ps better than the sign-off's, and its hold slack at ``m_axis_tvalid``
+40 to 68 ps better (table below). The netlist and SPEF with the hand-off
 SDCs give the sign-off's port slacks.
 
 Outline and pins
@@ -125,8 +122,8 @@ The sign-off's IR analysis feeds each rail where we assumed the chip's M8
 straps cross the block. We assumed the straps of each rail 30 um apart,
 VDD from y = 7.5 um and VSS from y = 22.5 um above the south edge, which
 gives 70 VDD and 75 VSS feed points (``make ir-sources`` writes them from the floorplan). The drop
-inside the block was then 1.921% on VDD (13.4 mV) and 1.494% on VSS
-(10.5 mV) in run R6, with the RAMs counted at 1.5 mW for each 256x64 and
+inside the block was then 1.916% on VDD (13.4 mV) and 1.495% on VSS
+(10.5 mV) in run R8, with the RAMs counted at 1.5 mW for each 256x64 and
 2.0 mW for each 64x256, accessed every cycle. The specification's 3% limit
 is therefore met only with that feed or a denser one. A sparser M8 grid
 moves the feed points apart and raises the block's drop.
@@ -144,10 +141,10 @@ Clock
 with a clock gate above each unit. The chip's tree must allow for the
 block's insertion delay. The figures below are the rising edge's arrival at
 the block's 8,556 registers and 8 RAMs, from the clock source, counted with
-the sign-off's ``BUFx2`` driver on the ``clk`` pin (run R6, ``make
+the sign-off's ``BUFx2`` driver on the ``clk`` pin (run R8, ``make
 report-clock-tree``). The staging RAMs are clocked early on purpose (floorplan
 notes, RAM clock arrival), so the earliest figures are theirs; the
-registers alone have 95.9 ps of late skew at SS and 71.1 ps at FF.
+registers alone have 76.1 ps of late skew at SS and 56.8 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -157,20 +154,20 @@ registers alone have 95.9 ps of late skew at SS and 71.1 ps at FF.
      - late, min / mean / max
      - skew (late)
    * - SS
-     - 225.2 / 321.8 / 371.9 ps
-     - 254.0 / 372.2 / 424.7 ps
-     - 170.7 ps
+     - 278.6 / 325.5 / 366.0 ps
+     - 314.3 / 375.7 / 421.2 ps
+     - 106.8 ps
    * - FF
-     - 132.7 / 190.8 / 230.0 ps
-     - 149.5 / 219.7 / 262.0 ps
-     - 112.5 ps
+     - 160.2 / 192.4 / 224.0 ps
+     - 180.5 / 221.1 / 258.5 ps
+     - 78.0 ps
 
 The timing models give the insertion from the ``clk`` pin, without the
 driver and without derates, as ``min_clock_tree_path`` and
-``max_clock_tree_path``: 203.1 to 398.0 ps at SS, 154.2 to 305.2 ps at TT
-and 126.3 to 250.6 ps at FF (both edges). The sign-off's mean register
-arrival, from which the port budgets count, was 347.0 ps at SS, 256.3 ps at
-TT and 205.3 ps at FF.
+``max_clock_tree_path``: 259.0 to 398.3 ps at SS, 192.6 to 301.3 ps at TT
+and 155.2 to 246.6 ps at FF (both edges). The sign-off's mean register
+arrival, from which the port budgets count, was 350.6 ps at SS, 258.4 ps at
+TT and 206.7 ps at FF.
 
 Port timing
 -----------
@@ -193,17 +190,17 @@ from every output delay, its late arrival for ``-max`` and its early one for
      - west input, -max / -min
      - east output, -max / -min
    * - SS
-     - 327.21 / 374.65 ps
-     - 798.65 / 327.21 ps
-     - 2.35 / -327.21 ps
+     - 325.28 / 375.90 ps
+     - 799.90 / 325.28 ps
+     - 1.10 / -325.28 ps
    * - TT
-     - 241.06 / 277.39 ps
-     - 701.39 / 241.06 ps
-     - 99.61 / -241.06 ps
+     - 240.21 / 276.66 ps
+     - 700.66 / 240.21 ps
+     - 100.34 / -240.21 ps
    * - FF
-     - 193.31 / 221.53 ps
-     - 645.53 / 193.31 ps
-     - 155.47 / -193.31 ps
+     - 192.03 / 221.44 ps
+     - 645.44 / 192.03 ps
+     - 155.56 / -192.03 ps
 
 Both modes use the same reference register at each corner. With the
 budgets resolved this way, the hand-off SDCs give the sign-off's slack on
@@ -213,8 +210,11 @@ the chip, the block's ports get their timing from the chip's own clock tree
 and registers.
 
 The tightest port path at SS is ``m_axis_tready`` into the output
-registers' enables (+44.3 ps setup slack at sign-off). ``m_axis_tvalid``
-had +300.0 ps, and the west stream inputs +247.9 ps.
+registers' enables (+60.0 ps setup slack at sign-off). ``m_axis_tvalid``
+had +313.5 ps, and the west stream inputs +177.9 ps, which carry the delay
+that the flow's hold margin on the inputs added (floorplan notes, input
+hold margin in the flow). Input hold at sign-off is +84.5 ps on
+``s_axis_tdata`` at SS and +23.1 ps at FF.
 
 Reset
 -----
@@ -273,7 +273,7 @@ its length is odd. The RAMs are not in the chains.
      - not inverted
 
 The lengths and inversions are those that ``make scan-sim`` traced and
-shifted on the R6 netlist.
+shifted on the R8 netlist.
 
 RAMs
 ----
@@ -295,7 +295,7 @@ on a fast model whose clock-to-output is 100 ps longer (by 105.8 ps), on the
 abstract as ORFS writes it, whose obstructions stop short of the outline,
 and on the slow corner's slacks held to the fast corner's sign-off.
 
-The figures below are from run R6 (``build/handoff/check.rpt``). Each
+The figures below are from run R8 (``build/handoff/check.rpt``). Each
 timing model stands as one cell in a top with the same ports, timed with
 the hand-off SDC of its corner and without derates, which the model does
 not have. Its worst port slacks must lie within 10 ps of the routed
@@ -306,7 +306,7 @@ comparison. At an output the model's hold slack is held to the block's
 with the late arrival, because the model has only the late
 clock-to-output.
 
-.. list-table:: Worst port slack in ps, run R6: model / block without derates / sign-off
+.. list-table:: Worst port slack in ps, run R8: model / block without derates / sign-off
    :header-rows: 1
 
    * - path
@@ -314,47 +314,47 @@ clock-to-output.
      - TT
      - FF
    * - ``clk`` to ``m_axis_tvalid``, setup
-     - 357.9 / 364.3 / 337.0
-     - 408.2 / 414.3 / 394.4
-     - 435.4 / 441.3 / 425.5
+     - 335.3 / 342.1 / 313.5
+     - 391.2 / 397.7 / 376.8
+     - 425.3 / 431.5 / 415.1
    * - ``clk`` to ``m_axis_tvalid``, hold
-     - 219.7 / 215.3 (late) / 154.9
-     - 157.9 / 153.4 (late) / 109.2
-     - 121.2 / 116.9 (late) / 82.1
+     - 244.7 / 238.5 (late) / 176.8
+     - 173.7 / 168.8 (late) / 123.4
+     - 132.5 / 127.9 (late) / 92.7
    * - ``clk`` to ``m_axis_tdata``, setup
-     - 384.1 / 390.6 / 364.6
-     - 433.3 / 439.5 / 420.8
-     - 460.1 / 466.2 / 451.6
+     - 383.8 / 390.6 / 364.4
+     - 427.0 / 433.5 / 414.4
+     - 451.6 / 457.9 / 442.9
    * - ``s_axis_tdata``, setup
-     - 233.1 / 224.9 / 195.3
-     - 327.0 / 319.8 / 298.7
-     - 376.9 / 370.3 / 353.9
+     - 219.1 / 210.4 / 177.9
+     - 320.6 / 312.9 / 289.8
+     - 373.4 / 366.4 / 348.5
    * - ``s_axis_tdata``, hold
-     - 110.3 / 116.2 / 89.1
-     - 63.3 / 69.2 / 49.0
-     - 34.8 / 40.6 / 24.9
+     - 105.7 / 112.0 / 84.5
+     - 61.6 / 67.9 / 47.5
+     - 32.7 / 38.9 / 23.1
    * - ``m_axis_tready``, setup
-     - 84.4 / 76.1 / 40.3
-     - 172.0 / 164.7 / 136.6
-     - 213.4 / 206.7 / 182.4
+     - 104.2 / 95.5 / 60.0
+     - 217.9 / 210.2 / 183.6
+     - 277.7 / 270.7 / 248.7
    * - ``m_axis_tready``, hold
-     - 83.8 / 89.6 / 65.8
-     - 57.5 / 63.3 / 45.5
-     - 44.6 / 50.4 / 40.9
+     - 86.1 / 92.6 / 77.6
+     - 52.6 / 58.9 / 39.0
+     - 31.6 / 37.9 / 22.0
 
-Every model figure is within 8.3 ps of the block's without derates, so all
-21 pass. The model is 5.8 to 6.5 ps pessimistic on output setup and input
-hold, and 4.3 to 8.3 ps optimistic on output hold and input setup, at every
-corner, as on R3. The cause of these differences has not been traced. The SS and FF
+Every model figure is within 8.7 ps of the block's without derates, so all
+21 pass. The model is 6.2 to 6.8 ps pessimistic on output setup and input
+hold, and 4.6 to 8.7 ps optimistic on output hold and input setup, at every
+corner, as on R3 and R6. The cause of these differences has not been traced. The SS and FF
 views that ORFS wrote from R3 before, from the flow's SDC with its port
 drivers, fail all 14 rows of their corners by 13 to 35 ps, which is the
 ``clk`` driver counted into every arc.
 
-The other rows of the check, all passing on R6:
+The other rows of the check, all passing on R8 (54 rows in all):
 
 - Hand-off SDCs: the port slacks of each of the six, timed on the routed
   block, equal the sign-off's of its mode and corner within 0.01 ps on
-  1,015 port paths (tolerance 0.05 ps).
+  1,014 to 1,019 port paths a corner (tolerance 0.05 ps).
 - LEF against the database: the outline is 288.144 x 147.96 um in both.
   The 295 signal pins have the shape, layer and place of the database's,
   132 on the west edge on M4, 144 on the east edge on M4 and 19 on the south

@@ -153,9 +153,9 @@ cycles per area (4032 cycles for 128 areas in segments 2 to 5).
 ``scripts/latency_segments.py`` turns a workload log into the table in
 ``runs/latency_segments.rst``, and stops on a log without ``BENCH PASS``, an
 unknown line or a missing segment. The committed table was written from the
-workload log of the full sign-off of run R6 (``make signoff`` on a clean
-checkout of commit ``1b26aff``); run R7 (commit ``0363d3e``) wrote the same
-table::
+workload log of the full sign-off of the release run R8 (``make signoff`` on
+a clean checkout of commit ``02540fc``), run from that checkout's root; runs
+R6 and R7 wrote the same table::
 
    python3 scripts/latency_segments.py build/signoff/royan_crf/bench/run.test=workload.log runs/latency_segments.rst
 

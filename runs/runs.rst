@@ -199,6 +199,16 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 116,048
      - 14,918 (sign-off figure)
      - :doc:`r7_rebuild`
+   * - R8
+     - clean ``make signoff`` of ``02540fc`` (30 ps input hold margin in the flow's constraints), GDS, full sign-off: PASS (28 checks); ``--release`` on its database: PASS (29 checks); release 1.0
+     - +10.7 (sign-off)
+     - 0
+     - +5.2 at FF; input ports +20.6 at FF, +60.9 at SS
+     - 0
+     - router 0; sign-off routing 0; deck 0 (87 of 435 windows)
+     - 116,450
+     - 14,947 (sign-off figure)
+     - :doc:`r8_release`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the
