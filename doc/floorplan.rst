@@ -43,9 +43,10 @@ instances and adds tie and tap cells, and every flop becomes the larger scan
 flop (624 um2 more), so the floorplan database of run R2 holds 14,675 um2 of
 cells, 55.2% of the core with the RAMs. Hold repair adds most of the rest
 (10,189 buffers reported in run R2, 1,074 in run R6 once the clock tree
-was designed). The sign-off of run R6 counts 116,437 placed cells of
-14,964 um2, 56.2% of the core with the RAMs (R3: 124,937 cells of
-15,571 um2).
+was designed; 1,760 cells named ``hold`` in the netlist of the release run
+R8, with its input hold margin). The sign-off of run R8 counts 116,450
+placed cells of 14,947 um2, 56.2% of the core with the RAMs (R6: 116,437
+cells of 14,964 um2; R3: 124,937 cells of 15,571 um2).
 
 Macros
 ------
@@ -130,7 +131,8 @@ the floorplan database into the sign-off configuration.
 Static IR drop is judged by the sign-off command at the power of the
 workload run at TT, against 3% of the supply on each rail. The RAMs count
 with their Liberty power plus the specification's 1.5 mW (256x64) and
-2.0 mW (64x256) each. The full sign-off of run R6 gives:
+2.0 mW (64x256) each. The full sign-off of the release run R8 gives (R6:
+1.921% and 1.494% at the same points):
 
 .. list-table::
    :header-rows: 1
@@ -139,15 +141,15 @@ with their Liberty power plus the specification's 1.5 mW (256x64) and
      - static drop
      - worst point
    * - VDD
-     - 1.921% (13.4 mV)
+     - 1.916% (13.4 mV)
      - segment-buffer RAM ``u_raster/g_ram[2]``, north row, at (276.544, 123.888) um
    * - VSS
-     - 1.494% (10.5 mV)
+     - 1.495% (10.5 mV)
      - segment-buffer RAM ``u_raster/g_ram[5]``, south row, at (276.544, 24.456) um
 
-The power of the same run is 61.62 mW at TT on the workload run. The RAMs
-take 37.3 mW of it (their Liberty views and the 13.0 mW added above), and
-the standard cells 24.3 mW (7.6 mW in the clock network). The
+The power of the same run is 61.51 mW at TT on the workload run (R6:
+61.62 mW). The RAMs take 37.3 mW of it (their Liberty views and the 13.0 mW added above), and
+the standard cells 24.2 mW (7.6 mW in the clock network). The
 RAMs have only typical, abstract views, so the power and the IR drop are
 estimates. The activity comes from a simulation without cell delays, so
 glitch power is left out.
@@ -181,7 +183,8 @@ registers' mean (380.9 ps at SS), so the gates themselves cost little skew.
 The register skew of R2 and R3 (94.4 ps at SS in R3) came from single
 branches: the long west branch above, and registers that the builder hangs
 on a net that also drives tree buffers, which arrive one level early. Run
-R6, with both removed, still has 95.9 ps at SS (71.1 ps at FF). There the
+R6, with both removed, still has 95.9 ps at SS (71.1 ps at FF), and the
+release run R8 76.1 ps (56.8 ps at FF). There the
 ungated registers hold the latest arrival, where the RAM buffers hang 40 to
 80 um of wire on nets high in the ungated tree (run records R5 and R6), and
 the 40 ps aimed at is not met.
@@ -264,9 +267,9 @@ ports take the budget of ``rst_n`` in mode func and half the shift period in
 mode shift.
 
 The parse-lane loop is a single-cycle path with no exception. Its routed
-slack at SS is 220.3 to 263.0 ps over the four lanes (run R6,
+slack at SS is 199.1 to 225.3 ps over the four lanes (release run R8,
 ``make report-lane-loops``, written out as the lane report under
-``runs/``).
+``runs/``; R6: 220.3 to 263.0 ps).
 
 Repair margins
 ~~~~~~~~~~~~~~
@@ -352,7 +355,7 @@ The exception is narrow:
   relaxed, and the scan paths between flops keep their setup and hold
   checks.
 
-The sign-offs of runs R3 and R6 read no false or multicycle path in either mode,
+The sign-offs of runs R3, R6 and R8 read no false or multicycle path in either mode,
 and its two exceptions are the two case analyses. Because ``scan_en`` is a
 constant in both sign-off modes, the switch of ``scan_en`` itself between
 shift and capture is not timed at sign-off.
@@ -414,4 +417,6 @@ The SLVT share must stay under the specification's 25%. It was 23.3% of
 recovery step existed; run on R6's routed database, the step returned 1,320
 cells to LVT and left 24.00% (``make check-vt-mix``). In run R7 the stage
 swapped 475 cells for setup in one pass (-9.8 ps to +11.6 ps), found no
-slew miss, and returned 1,032 cells to LVT (24.89% to 24.00%).
+slew miss, and returned 1,032 cells to LVT (24.89% to 24.00%); in the
+release run R8 it swapped 507 (-15.3 ps to +10.7 ps) and returned 967
+(24.83% to 24.00%).

@@ -319,10 +319,10 @@ The block was estimated at about 50,000 cells with four lanes (18,000 in
 the lanes, 20,000 in the transform, 12,000 in the rest). The synthesis of
 run R2, on the frozen RTL of commit ``8583d40``, gives 114,421 standard cells
 of 13,971 um2 beside the eight RAMs, 2.3 times the estimate. Layout adds
-about 2,000 cells: in run R6 the tree step and global route reported 1,074
-hold buffers (R2: 10,189), the tree has 1,832 cells, and the repairs
-replace most of synthesis's buffers by their own. The routed block of run
-R6 has 116,437 cells (R3: 124,937). We keep the function and four lanes, so
+about 2,000 cells: in the release run R8 the final netlist holds 1,760
+hold cells (R2: 10,189 hold buffers reported), the tree has 1,835 cells,
+and the repairs replace most of synthesis's buffers by their own. The
+routed block of run R8 has 116,450 cells (R6: 116,437; R3: 124,937). We keep the function and four lanes, so
 these are the planned sizes.
 
 Synthesis is hierarchical, and every unit has its own count:
@@ -452,7 +452,7 @@ Synthesis already inserts 8,403 buffers, and the block has 8,671 flops
 against about 7,000 estimated, 3,927 of them in the back chain. The size
 check of the sign-off counts 106,010 cells without buffers and ties, against
 its bar of 150,000 (1.5 times the 100,000 of the sign-off limits), and
-passes (runs R3 and R6). The cell area is 13,971 um2 against about 6,000 um2
+passes (runs R3, R6 and R8). The cell area is 13,971 um2 against about 6,000 um2
 estimated, which sets the core at 39,850 um2 (:doc:`floorplan`).
 
 Input acceptance
