@@ -248,6 +248,27 @@ report-cell-census:
 
 # Each RAM's clock arrival and its read, write and write-hold slack at the
 # slow and the fast corner (a report; it judges nothing).
+# Port hold on the global-routed database, as the sign-off would choose the
+# budgets' reference register (GRT_ODB, by default the flow's own).
+GRT_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
+.PHONY: report-port-hold-grt
+report-port-hold-grt:
+	for corner in fast slow; do \
+	  $(OWN_TIMING) RUN_SCRIPT=$(CURDIR)/scripts/report_port_hold_grt.tcl RUN_LOG_NAME_STEM=port_hold_grt_$$corner \
+	    CORNERS=$$corner TIMING_ODB=$(GRT_ODB) OWN_CHECKS=$(OWN_CHECKS) NUM_CORES=4 || exit 1; \
+	done
+
+# The placed database has no tree, and the report must stop on it.
+.PHONY: report-port-hold-grt-selftest
+report-port-hold-grt-selftest:
+	mkdir -p $(OWN_CHECKS)/selftest
+	if $(OWN_TIMING) RUN_SCRIPT=$(CURDIR)/scripts/report_port_hold_grt.tcl RUN_LOG_NAME_STEM=port_hold_grt_selftest \
+	    CORNERS=fast TIMING_ODB=$(FLOW_PLACED_ODB) OWN_CHECKS=$(OWN_CHECKS)/selftest NUM_CORES=4 \
+	    > $(OWN_CHECKS)/selftest/port_hold_grt.log 2>&1; then \
+	  echo "report_port_hold_grt ran on a database without a clock tree"; exit 1; \
+	fi
+	grep -q 'hangs on the clk port net: .* has no clock tree' $(OWN_CHECKS)/selftest/port_hold_grt.log
+
 .PHONY: report-ram-slacks
 report-ram-slacks:
 	for corner in slow fast; do \

@@ -13,21 +13,24 @@ much delay on the input paths. Sign-off, the own checks and the hand-off
 SDCs keep the budget. R7's record named a different next change, reading
 the constraints again at global route and in the ECO session. It was not
 made: the flow's stages after the tree load SDCs whose input delays already
-carry a reference pin, and the sign-off's SDC helper refuses to replace such
-a delay because OpenSTA crashes some time after one is deleted. The margin
+carry a reference pin, and the sign-off's SDC helper states that OpenSTA
+crashes some time after such a delay is replaced or unset (it refuses to do
+so for the delays that it set itself). The margin
 covers the same error without replacing any constraint. Its size is the
 17.9 ps by which R7's flow misread the input hold at FF, plus the 8 ps that
 the input paths lost from the repairs' 10 ps aim to the routed wires, plus
 a few ps (doc/floorplan.rst, "Input hold margin in the flow").
 
-Synthesis gave R7's netlist byte for byte (MD5 ``d8cb9ca8``), and placement
-is R7's, since the change touches only minimum delays.
+Synthesis gave R7's netlist byte for byte (MD5 ``d8cb9ca8``), and the
+floorplan and placed databases are R7's byte for byte (``2_floorplan.odb``,
+``3_3_place_gp.odb``, ``3_place.odb``), since the change touches only
+minimum delays; the databases part from the tree step on.
 
 Tree step
 ---------
 
 The tree step's hold repair started at -51.5 ps on the input stage's beat
-register (R7's flow saw these paths at the 10 ps margin) and inserted 924
+register (in R7 the same paths were repaired to the 10 ps margin alone) and inserted 924
 hold buffers (R7: 1,227), ending at +10.0 ps. Detailed placement after the
 repair then moved cells by up to 44.5 um, and the stage ended at -9.0 ps of
 setup and -6.7 ps of hold (R7: +0.2 ps and met); the repair at global route
@@ -42,35 +45,48 @@ timing repair ended at +0.05 ps of setup with 127 hold buffers (R7: +0.05 ps
 and 131); after the incremental route the stage reported -1.85 ps of setup
 (-3.9 ps total).
 
-The hold of the input paths was judged at this stage with the reference
-register chosen again, as sign-off chooses it, on the global-route estimate
-(an ad-hoc timing session that reroutes the database globally and reads the
-func constraints with ``SIGNOFF_MODE`` set, one corner at a time). The same
-session on R7's global-route database, for comparison:
+The hold of the port paths was judged at this stage with the budgets'
+reference register chosen again, as sign-off chooses it, on the
+global-route estimate. During the run this was an ad-hoc timing session
+(+18.0 ps at FF on the west stream); after it the same session became
+``make report-port-hold-grt`` (``scripts/report_port_hold_grt.tcl``, which
+routes the database globally again and reads the func constraints with
+``SIGNOFF_MODE`` set, one corner at a time), and the figures below are from
+that report, on R7's and R8's global-route databases:
 
 .. list-table::
    :header-rows: 1
 
-   * - worst hold at FF, global-route estimate (ps)
-     - R7
-     - R8
+   * - worst hold, global-route estimate (ps)
+     - R7 at FF
+     - R8 at FF
+     - R7 at SS
+     - R8 at SS
    * - ``s_axis_*`` to the input stage
-     - -12.3
-     - +18.0
-   * - ``scan_in`` to a chain's first flop
-     - -10.8
+     - -11.6
      - +18.8
+     - +14.4
+     - +77.5
+   * - ``scan_in`` to a chain's first flop
+     - -9.8
+     - +19.8
+     - -5.7
+     - +67.0
    * - ``rst_n``
-     - +2.1
-     - +24.4
+     - +2.7
+     - +25.2
+     - +37.8
+     - +82.8
    * - ``m_axis_tready``
-     - +20.8
-     - +20.3
+     - +21.4
+     - +20.9
+     - +59.7
+     - +62.4
 
-R7's sign-off later read -15.8 ps at FF on these paths, 3.5 ps below this
-estimate. At SS the same session read -7.5 ps on ``scan_in`` for R7 (its
-sign-off: -21.3 ps) and +65.2 ps for R8. The session is not part of the
-flow and is not committed; its figures are from its logs of this run.
+R7's sign-off later read -15.8 ps at FF on the input paths, 4.2 ps below
+this estimate, and -21.3 ps at SS on ``scan_in``, 15.6 ps below it; R8's
+sign-off read +20.6 ps at FF and +60.9 ps at SS. The estimate is closer at
+FF than at SS, and it was judged with that in mind.
 
 Detailed route and ECO stage
 ----------------------------

@@ -30,8 +30,9 @@ pass. `signoff run signoff/royan_crf.toml -D flow=build/flow -D
 variant=eco --release` on the same database then gave **SIGNOFF PASS with
 29 checks**, among them the record check, which compares its figures with
 [runs/signoff.csv](runs/signoff.csv), the record that R8's `make signoff`
-wrote with `--record` and that is committed. Nothing is pending. Release 1.0 is commit `02540fc`; later commits change documents and
-records only.
+wrote with `--record` and that is committed. Nothing is pending. Release 1.0 is commit `02540fc`; later commits add documents, records
+and two reports (`make report-port-hold-grt`, `scripts/drc_windows.py`),
+and change no input of the flow or the sign-off.
 
 R8's one change against R7 (commit `0363d3e`, which failed only on the hold
 of 104 input-port paths, by up to 21.3 ps) is a hold margin of 30 ps on the
@@ -88,11 +89,12 @@ leaves 10 of 27,137 compare points (predictor `mean`) to random cycles; the
 RAMs have typical-only views, so figures that touch them are estimates; the
 cell count is 2.3 times the 50,000 estimate.
 
-CI (`make ci`) took 11 min 33 s on a clean clone of commit `71ebf01` with an
-empty HOME and the machine's 15 cores to itself, and 12 min 7 s for the
-release commit `02540fc` as `make ci THREADS=3` beside run R8: synthesis
-about 4 to 6 min and global placement about 5 min of it, with the function
-checks beside them.
+CI (`.ci/run`, which calls `make ci THREADS=8`) took 9 min 54 s on a clean
+clone of commit `c10be00` with an empty HOME, a bare environment and the
+machine's 15 cores to itself; `make ci THREADS=3` on the release commit
+`02540fc` took 12 min 7 s beside run R8. Synthesis (about 4 min) and global
+placement (about 2 min) are most of it, with the function checks beside
+them.
 
 ## Use
 
@@ -121,6 +123,7 @@ Other targets:
 | `make reset-x`, `make scan-sim` | four-state reset run, scan shift simulation (each has a `-selftest` target) |
 | `make check-vt-mix`, `make report-clock-tree`, `make report-lane-loops` | SLVT share, clock insertion and skew, lane loop paths on the final database (each has a `-selftest` target) |
 | `make report-path-groups`, `make report-ram-slacks`, `make report-cell-census` | worst path of each unit's group, each RAM's clock arrival and read, write and hold slack, cells by the step that added them and the cells on clock nets (reports on the final database, or `OWN_ODB`) |
+| `make report-port-hold-grt` | hold of the port paths at FF and SS on the global-routed database (`GRT_ODB`), with the budgets' reference register chosen as the sign-off chooses it, to judge a run before detailed routing (has a `-selftest` target) |
 
 ## Tools
 
