@@ -237,3 +237,22 @@ every flow stage and took 24 minutes; its check passes on all 54 rows (for
 example ``clk`` to ``m_axis_tvalid`` setup at SS: model 335.3 ps, block
 without derates 342.1 ps, sign-off 313.5 ps; ``s_axis_tdata`` hold at FF:
 32.7, 38.9 and 23.1 ps). The integration notes carry R8's figures.
+
+DRC on more windows
+-------------------
+
+The deck of the sign-off's drc check runs on a draw of 87 of the die's 435
+windows of 10 um. On R8's database it was run 14 times more, alone, each
+with another draw::
+
+   signoff run signoff/royan_crf.toml -D flow=build/flow -D variant=eco --only drc --seed N -j 3 -v --out build/signoff/drc_seedN
+
+for N from 1 to 14. All 14 passed with 0 markers in the judged rules
+(27,309 to 29,574 markers in the 17 rules that stock blocks break too, not
+judged). ``scripts/drc_windows.py`` counts 272 distinct windows over the
+sign-off's draw and these 14 (222 after the first five seeds, 257 after
+nine). The draws fall again and again on the same part of the die: the
+windows never drawn are nearly all over the RAMs, whose GDS cells are empty,
+or on the die's edge, where only 9 of the 84 edge windows were drawn. The
+edge rows hold the pins and the first rows of cells, so the deck has not
+been run there; this stays a listed weakness.

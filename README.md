@@ -70,7 +70,7 @@ rows, aspect 1.991), 53.44% utilization at floorplan.
 | reset | no control output unknown after reset | passes (four-state Icarus run) | R8, `make reset-x` |
 | static IR drop | at most 3% per rail | VDD 1.916% (13.4 mV), VSS 1.495% (10.5 mV) | R8 |
 | power | reported | 61.51 mW at TT on the workload run, 37.32 mW of it in the RAMs | R8 |
-| DRC, LVS | clean | router and sign-off routing check 0 violations; deck 0 markers in judged rules on 87 of 435 windows (28,971 in 17 rules that stock blocks break too, not judged); LVS trace 0 shorts, 0 opens | R8 |
+| DRC, LVS | clean | router and sign-off routing check 0 violations; deck 0 markers in judged rules on 87 of 435 windows (28,971 in 17 rules that stock blocks break too, not judged), and on 272 windows over 14 further draws; LVS trace 0 shorts, 0 opens | R8 |
 | slew | Liberty limits | 0 pins over; worst 295.7 ps at SS, 251.2 ps at FF | R8 |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (four survivors, see doc/verification.rst) | R8 |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | R8 |
@@ -83,8 +83,14 @@ sign-off's 47.2 ps port-skew limit; the tree step sets the RAM clocks on
 the placement estimate, which put one segment-buffer RAM 58 ps before the
 register mean once routed in R6; the flow reads port hold against a
 reference register that it chose on the placement estimate, and the 30 ps
-input margin covers that error rather than removing it; the DRC deck runs
-on 87 sampled windows of 435, which do not cover the die; the rtl proof
+input margin covers that error rather than removing it; setup still rests
+on the ECO stage: the routed base missed by 15.3 ps and 507 SLVT swaps
+closed it; the timing models carry no OCV derate and only the late
+clock-to-output (doc/integration.rst); the DRC deck runs on 87 sampled
+windows of 435, and 14 more draws on R8's database (`--only drc --seed 1`
+to `14`) passed too and reached 272 distinct windows, but the draws leave
+the RAMs and nearly all of the die's edge windows out, where the pins are
+(run record R8); the rtl proof
 leaves 10 of 27,137 compare points (predictor `mean`) to random cycles; the
 RAMs have typical-only views, so figures that touch them are estimates; the
 cell count is 2.3 times the 50,000 estimate.
