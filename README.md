@@ -66,7 +66,7 @@ rows, aspect 1.991), 53.44% utilization at floorplan.
 | RAMs | two 64x256, six 256x64 | 7,326 um2 of RAMs, all eight placed | R8 |
 | modes | func and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +4.73 ns or more; hold as above | R8 |
 | scan | 8 chains, about equal | 8 chains of 1,069 to 1,070 flops; the shift simulation passes on the final netlist | R8, `make scan-sim` |
-| clock tree | one tree from `clk`, skew and insertion reported | register late arrival 345.1 to 421.2 ps at SS, skew 76.1 ps (56.8 ps at FF); 1,760 hold cells in the final netlist (R2: 10,189) | R8, `make report-clock-tree` |
+| clock tree | one tree from `clk`, skew and insertion reported | register late arrival 345.1 to 421.2 ps at SS, skew 76.1 ps (56.8 ps at FF); 1,760 hold cells in the final netlist (R2: 10,189 hold buffers by the repairs' count) | R8, `make report-clock-tree` |
 | reset | no control output unknown after reset | passes (four-state Icarus run) | R8, `make reset-x` |
 | static IR drop | at most 3% per rail | VDD 1.916% (13.4 mV), VSS 1.495% (10.5 mV) | R8 |
 | power | reported | 61.51 mW at TT on the workload run, 37.32 mW of it in the RAMs | R8 |
@@ -95,9 +95,9 @@ leaves 10 of 27,137 compare points (predictor `mean`) to random cycles; the
 RAMs have typical-only views, so figures that touch them are estimates; the
 cell count is 2.3 times the 50,000 estimate.
 
-CI (`.ci/run`, which calls `make ci THREADS=8`) took 9 min 54 s on a clean
-clone of commit `c10be00` with an empty HOME, a bare environment and the
-machine's 15 cores to itself; `make ci THREADS=3` on the release commit
+CI (`.ci/run`, which calls `make ci THREADS=8`) took 9 min 38 s on a clean
+clone of commit `abe6555` with an empty HOME, a bare environment and the
+machine's 15 cores to itself (9 min 54 s for `c10be00`); `make ci THREADS=3` on the release commit
 `02540fc` took 12 min 7 s beside run R8. Synthesis (about 4 min) and global
 placement (about 2 min) are most of it, with the function checks beside
 them.
