@@ -13,7 +13,8 @@ much delay on the input paths. Sign-off, the own checks and the hand-off
 SDCs keep the budget. R7's record named a different next change, reading
 the constraints again at global route and in the ECO session. It was not
 made: the flow's stages after the tree load SDCs whose input delays already
-carry a reference pin, and the sign-off's SDC helper states that OpenSTA
+carry a reference pin, and the sign-off's port-budget script (which the
+mode SDCs source) states that OpenSTA
 crashes some time after such a delay is replaced or unset (it refuses to do
 so for the delays that it set itself). The margin
 covers the same error without replacing any constraint. Its size is the

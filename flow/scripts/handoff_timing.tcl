@@ -106,7 +106,7 @@ if {[info exists ::env(HANDOFF_TRANSITIONS)]} {
 
 # RESOLVED BUDGETS
 # Every port delay counts from the clock arrival at the reference register
-# that the budget helper chose. The timer takes the late arrival there for
+# that the budget script chose. The timer takes the late arrival there for
 # -max and the early one for -min, on inputs and outputs alike, and gives
 # such paths no common-path credit. The written SDC states that arrival as
 # a number, added to input delays and subtracted from output delays.
