@@ -100,6 +100,20 @@ routed-picture:
 	klayout -zz -r flow/scripts/routed_picture.py \
 	  -rd gds=$(FLOW_FINAL)/6_final.gds -rd picture=doc/images/routed.png
 
+# doc/images/layout.png shows the units, RAMs and pin edges of the
+# signed-off database, or of another one given as LAYOUT_ODB.
+LAYOUT_ODB ?= $(FLOW_FINAL)/6_final.odb
+LAYOUT_PICTURE ?= doc/images/layout.png
+LAYOUT_DUMP = $(FLOW_WORK)/layout_picture/layout.txt
+
+.PHONY: layout-picture
+layout-picture:
+	mkdir -p $(dir $(LAYOUT_DUMP))
+	LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_DUMP=$(LAYOUT_DUMP) \
+	  openroad -no_init -no_splash -exit flow/scripts/layout_dump.tcl
+	klayout -zz -r flow/scripts/layout_picture.py \
+	  -rd placement=$(LAYOUT_DUMP) -rd picture=$(LAYOUT_PICTURE)
+
 # CI stops after global placement, which already carries the scan chains.
 # It places without timing, because it checks the constraints, macros,
 # supplies and floorplan and not the slack; CI gives it a folder of its own.

@@ -8,21 +8,32 @@ lines on a 128-bit AXI4-Stream for the write-back DMA. It is one hard block
 on ASAP7 with two 64x256 and six 256x64 RAMs, built for 943 ps (1.06 GHz) at
 the SS corner.
 
-![Routed layout](doc/images/routed.png)
+![Signed-off layout](doc/images/layout.png)
 
-Run R8 after detailed routing (GDS, signal layers M2 to M7 with the power
-straps on M5 to M7; `make routed-picture`). The blank areas are the RAMs,
-which are empty cells in the GDS: the two staging RAMs in the middle third
-against the north and south edges, and the six segment-buffer RAMs in the
-east third. The placed picture with the units coloured is
-[doc/images/placed.png](doc/images/placed.png) (run P3).
+Run R8's signed-off database (release 1.0, commit `02540fc`), drawn by
+`make layout-picture`. Cells are coloured by unit. From west to east they
+are the input, configuration and dispatch with the four parse lanes and the
+staging logic, the dequantizer and the row transform around the two staging
+RAMs, the column transform and the predictor, and the segment buffer and the
+output between the two rows of segment-buffer RAMs. Clock-tree cells are
+black and repair and port buffers grey. Each RAM is outlined in its hatched
+keep-out. The input stream (`s_axis_*`) enters on the west edge, the output
+stream (`m_axis_*`) leaves on the east edge, and `clk`, `rst_n` and the
+scan pins are on the south edge. The routed metal of the same run is in
+[doc/images/routed.png](doc/images/routed.png) (`make routed-picture`).
 
 ## Status: signed off, release 1.0 at commit `02540fc`
 
+| version | commit | run | verdict |
+|---|---|---|---|
+| 1.0 | `02540fc` | R8 | SIGNOFF PASS, 28 checks (29 with `--release`, record check 17 of 17) |
+
+Release 1.0 stays buildable from a checkout of `02540fc` with that commit's
+own `make signoff`.
+
 Run R8 is `make signoff` on a fresh clone of commit `02540fc` with an empty
-build folder: synthesis to GDS, ECO stage included, in about 1 h 40 min
-at 12 threads (the stages' own times add up to 99 minutes), then the six
-own checks and the full sign-off. **It ends in
+build folder: synthesis to GDS, ECO stage included, then the six own checks
+and the full sign-off. **It ends in
 SIGNOFF PASS for `royan_crf`: 28 checks pass** in modes func and shift at
 SS, TT and FF, with the die-area goal (frozen, antenna, rebuilt, levels,
 faults and record are not applicable to that run), and all six own checks
@@ -33,6 +44,14 @@ variant=eco --release` on the same database then gave **SIGNOFF PASS with
 wrote with `--record` and that is committed. Nothing is pending. Release 1.0 is commit `02540fc`; later commits add documents, records
 and two reports (`make report-port-hold-grt`, `scripts/drc_windows.py`),
 and change no input of the flow or the sign-off.
+
+On the 15-core machine that ran R8, the flow took about 1 h 40 min from
+start to GDS at 12 threads (the stages' own times add up to 99 minutes, of
+which detailed routing took 54 minutes with a memory peak of 35.4 GB). The
+run time varies with the machine and its load. A later clean
+`make signoff THREADS=12` of commit `4e47989`, on a 15-core machine shared
+with other work, took 4 h 43 min in all (detailed routing about 2 h 40 min)
+and reproduced R8's figures exactly.
 
 R8's one change against R7 (commit `0363d3e`, which failed only on the hold
 of 104 input-port paths, by up to 21.3 ps) is a hold margin of 30 ps on the
