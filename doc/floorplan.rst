@@ -256,7 +256,7 @@ Timing modes
    * - ``shift``
      - ``flow/constraints/shift.sdc``
      - 10 ns
-     - ``scan_en`` = 1
+     - none, ``scan_en`` is timed
 
 The flow reads only the func constraints, and mode shift is timed at
 sign-off. Both modes use 28 ps of setup and 8 ps of hold uncertainty, 5%
@@ -347,7 +347,7 @@ The exception is narrow:
 
 - It applies in the flow only. At sign-off ``SIGNOFF_MODE`` is set, and
   mode func holds ``scan_en`` at 0 by case analysis instead. Mode shift
-  holds it at 1 and times the shift paths at its own 10 ns period.
+  leaves it free and times its paths at the 10 ns shift period.
 - It removes setup only, and only on paths that start at this one port.
   Hold on the same paths is still timed in the flow and repaired where it
   fails.
@@ -355,15 +355,76 @@ The exception is narrow:
   relaxed, and the scan paths between flops keep their setup and hold
   checks.
 
-The sign-offs of runs R3, R6 and R8 read no false or multicycle path in either mode,
-and its two exceptions are the two case analyses. Because ``scan_en`` is a
-constant in both sign-off modes, the switch of ``scan_en`` itself between
-shift and capture is not timed at sign-off.
+The sign-offs of runs R3, R6 and R8 read no false or multicycle path in either mode.
+Their two exceptions were the case analyses on ``scan_en``, 0 in mode func
+and 1 in mode shift, so the switch of ``scan_en`` between shift and capture
+was timed in neither mode. Mode shift now leaves ``scan_en`` free, and the
+case analysis of mode func is the only exception left.
 
 The exception came with commit ``ec7ecfc``, after the synthesis of run R2.
 The flow carries the constraints copied at synthesis through placement, so
 in R2 the exception took effect from the clock tree on, where the
 constraints are read again.
+
+Timing of ``scan_en``
+~~~~~~~~~~~~~~~~~~~~~
+
+In mode shift ``scan_en`` has the tester's budget of the other scan inputs
+(5 ns maximum and 0 minimum input delay from the mean clock arrival) and no
+case analysis. Setup and hold are then timed from ``scan_en`` to the SE pins
+of the 8,556 scan flops and to the test enables of the 11 clock gates, in
+both directions of the switch. With ``scan_en`` free, the shift and the
+capture paths of every flop are timed at 10 ns in this mode.
+
+We timed the database of release 1.0 (run R8) again with these constraints,
+using the sign-off's timing group. All eight timing checks pass, and mode
+func reads the same slacks as in R8. The figures by pin come from an
+OpenSTA session of our own with the same parasitics and constraints, whose
+worst setup equals the sign-off's. Mode shift now reads this (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check in mode shift
+     - SS
+     - TT
+     - FF
+     - worst endpoint
+   * - setup, ``scan_en`` to SE, worst of the mode
+     - +2,105.3
+     - +2,865.5
+     - +3,213.9
+     - ``u_staging/scale_file[7][4]``
+   * - hold, worst of the mode
+     - +15.5
+     - +10.1
+     - +5.2
+     - scan links, the same as in mode func
+   * - hold, ``scan_en`` to SE
+     - +56.8
+     - +36.9
+     - +22.8
+     - ``u_idct_row/g_row[3].g_part[3].odd[42]`` (at FF)
+   * - setup, ``scan_en`` to clock gate SE
+     - +2,311.6
+     - +3,016.9
+     - +3,339.4
+     - ``u_dequant/u_clock_gate/u_icg``
+   * - hold, ``scan_en`` to clock gate SE
+     - +700.4
+     - +521.6
+     - +411.4
+     - ``u_idct_col/u_clock_gate/u_icg``
+
+In R8, with ``scan_en`` held at 1, setup in mode shift was +4.73 ns at SS,
+from ``scan_in[2]``. The flow false-paths the setup of ``scan_en`` and
+splits every net at its fanout limit of 48, so the ``scan_en`` net is a
+chain of buffers and not a tree: 223 buffers, up to 24 in series, and
+2.78 ns from the port to the latest SE pin at SS. That leaves 2.1 ns at
+the 100 MHz shift clock, but a shorter budget for ``scan_en`` would need a
+buffer tree. Hold on these paths is repaired by the flow against the 30 ps
+input hold margin, like the other inputs, and the earliest SE pin is
+reached 127 ps after the port at SS.
 
 Scan
 ----

@@ -32,8 +32,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
   # In the flow scan_en is free but still constant in this mode, so its
   # setup paths to the 8,567 scan and clock-gate test enables are not
-  # repaired at this period. Both sign-off modes hold scan_en constant, so
-  # these paths are timed in neither.
+  # repaired at this period. Mode shift times them at the tester's 10 ns.
   set_false_path -setup -from [get_ports scan_en]
 
   # Nets of many sinks are split by the flow's repairs. In run R6 the two

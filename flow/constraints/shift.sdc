@@ -13,10 +13,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
-# CASE ANALYSIS
-# Every flop takes scan_in data while shifting, and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 2 [all_inputs]
@@ -28,7 +24,9 @@ set outside [at_mean_arrival clk]
 
 # SCAN
 # The tester drives scan_en and scan_in and samples scan_out at 100 MHz,
-# and gives each side half of the 10 ns period.
+# and gives each side half of the 10 ns period. scan_en is left free, so
+# that its switch between shift and capture is timed to every scan flop
+# and clock gate.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 5000 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

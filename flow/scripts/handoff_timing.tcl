@@ -12,9 +12,10 @@ set work $::env(HANDOFF_WORK)
 suppress_message STA 1212
 
 # The kit's clock gates carry a when condition on their CLK to GCLK fall
-# arc, and with scan_en held at 1 in mode shift OpenSTA then clocks none of
-# the registers behind them (6,937 of 8,564 clock pins on run R3). The SEQ
-# libraries are read from copies without that condition.
+# arc, and with SE held at 1 by case analysis OpenSTA then clocks none of
+# the registers behind them (6,937 of 8,564 clock pins on run R3, whose mode
+# shift held scan_en at 1). The SEQ libraries are read from copies without
+# that condition.
 proc ungated_copy {lib} {
   set copy [file join $::work lib [file rootname [file tail $lib]].lib]
   if {[string match *.gz $lib]} {
