@@ -178,7 +178,8 @@ early:
 
 # The own checks run beside the sign-off command, and a failure of one does
 # not stop the others.
-OWN_SIGNOFF_CHECKS = check-floorplan reset-x scan-sim check-vt-mix report-clock-tree report-lane-loops
+OWN_SIGNOFF_CHECKS = check-floorplan reset-x scan-sim check-vt-mix report-clock-tree report-lane-loops \
+  report-cell-census check-eco
 
 signoff: flow-final
 	$(MAKE) --no-print-directory signoff-checks

@@ -165,7 +165,8 @@ check-floorplan-selftest:
 	  $(FLOW_WORK)/selftest/check.log
 
 # OWN CHECKS ON THE FINAL DATABASE
-# Targets of the specification that the sign-off command does not measure.
+# Targets of the specification and of release 1.1 that the sign-off command
+# does not measure.
 # Each timing session loads one corner, with the sign-off's case analysis.
 OWN_CHECKS = $(CURDIR)/build/own-checks
 OWN_ODB ?= $(FLOW_FINAL)/6_final.odb
@@ -188,7 +189,7 @@ check-vt-mix-selftest:
 	    scripts/check_vt_mix.tcl > $(OWN_CHECKS)/selftest/vt_mix.log; then \
 	  echo "check_vt_mix passed a design of SLVT cells only"; exit 1; \
 	fi
-	grep -x 'FAIL SLVT share 100.0% of [0-9]* cells, limit 25%' $(OWN_CHECKS)/selftest/vt_mix.log
+	grep -x 'FAIL SLVT share 100.0% of [0-9]* cells, limit 10%' $(OWN_CHECKS)/selftest/vt_mix.log
 
 # Both corners are reported before the verdict.
 report-clock-tree:
@@ -200,6 +201,9 @@ report-clock-tree:
 	exit $$status
 
 # The placed database has no clock tree, and the report must fail on it.
+# It must also fail for skew once the late delay of clkbuf_leaf_0_clk, a
+# buffer of the tree from the clk port, is derated twentyfold, which delays
+# the registers below it by some hundreds of ps.
 report-clock-tree-selftest:
 	mkdir -p $(OWN_CHECKS)/selftest
 	if $(OWN_TIMING) RUN_SCRIPT=$(CURDIR)/scripts/report_clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_selftest \
@@ -209,6 +213,15 @@ report-clock-tree-selftest:
 	fi
 	grep -x 'FAIL clk at slow: no clock tree, [0-9]* clock pins hang on the clk port net' \
 	  $(OWN_CHECKS)/selftest/clock_tree.log
+	printf 'source %s\nset_timing_derate -late -cell_delay 20 [get_cells clkbuf_leaf_0_clk]\n' \
+	  $(CURDIR)/flow/constraints/func.sdc > $(OWN_CHECKS)/selftest/late_leaf.sdc
+	if $(OWN_TIMING) RUN_SCRIPT=$(CURDIR)/scripts/report_clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_skew_selftest \
+	    CORNERS=slow TIMING_ODB=$(OWN_ODB) SDC_FILE=$(OWN_CHECKS)/selftest/late_leaf.sdc \
+	    OWN_CHECKS=$(OWN_CHECKS)/selftest > $(OWN_CHECKS)/selftest/clock_tree_skew.log; then \
+	  echo "report_clock_tree passed a leaf buffer derated twentyfold"; exit 1; \
+	fi
+	grep -x 'FAIL clk at slow: register skew [1-9][0-9][0-9]\.[0-9] ps, limit 50 ps, .*' \
+	  $(OWN_CHECKS)/selftest/clock_tree_skew.log
 
 report-lane-loops:
 	$(OWN_TIMING) RUN_SCRIPT=$(CURDIR)/scripts/report_lane_loops.tcl RUN_LOG_NAME_STEM=lane_loops \
@@ -248,17 +261,61 @@ report-path-groups-selftest:
 	fi
 	grep -x 'FAIL input ports setup slack -[0-9.]* ps' $(OWN_CHECKS)/selftest/path_groups.log
 
-own-checks: check-vt-mix report-clock-tree report-lane-loops
+own-checks: check-vt-mix report-clock-tree report-lane-loops report-cell-census check-eco
 
-own-checks-selftest: check-vt-mix-selftest report-clock-tree-selftest report-lane-loops-selftest
+own-checks-selftest: check-vt-mix-selftest report-clock-tree-selftest report-lane-loops-selftest \
+  report-cell-census-selftest check-eco-selftest
 
-# Cells by the step that added them, and the cells on the clock network
-# (a report; it judges nothing).
-.PHONY: report-cell-census
+# Cells by the step that added them and the cells on the clock network,
+# with a verdict on the number of hold cells.
+.PHONY: report-cell-census report-cell-census-selftest
 report-cell-census:
 	mkdir -p $(OWN_CHECKS)
 	set -o pipefail; CENSUS_ODB=$(OWN_ODB) openroad -no_init -no_splash -exit scripts/report_cell_census.tcl \
-	  | grep '^CENSUS' | tee $(OWN_CHECKS)/cell_census.rpt
+	  | grep -E '^(CENSUS|PASS|FAIL|CELL CENSUS) ' | tee $(OWN_CHECKS)/cell_census.rpt
+
+# The census must fail once 1,001 unplaced buffers named hold are added.
+report-cell-census-selftest:
+	mkdir -p $(OWN_CHECKS)/selftest
+	printf '%s\n' 'read_db $$::env(HOLD_IN)' 'set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]' \
+	  'for {set index 0} {$$index < 1001} {incr index} {' \
+	  '  odb::dbInst_create [ord::get_db_block] $$master hold_selftest_$$index' \
+	  '}' 'write_db $$::env(HOLD_OUT)' > $(OWN_CHECKS)/selftest/add_hold.tcl
+	HOLD_IN=$(OWN_ODB) HOLD_OUT=$(OWN_CHECKS)/selftest/added_hold.odb \
+	  openroad -no_init -no_splash -exit $(OWN_CHECKS)/selftest/add_hold.tcl
+	if CENSUS_ODB=$(OWN_CHECKS)/selftest/added_hold.odb openroad -no_init -no_splash -exit \
+	    scripts/report_cell_census.tcl > $(OWN_CHECKS)/selftest/cell_census.log; then \
+	  echo "report_cell_census passed 1,001 added hold cells"; exit 1; \
+	fi
+	grep -x 'FAIL hold cells [0-9]*, limit 1000' $(OWN_CHECKS)/selftest/cell_census.log
+
+# ECO STAGE
+# The routed base's setup before the ECO and the cells that the ECO swaps
+# to SLVT, from the stage's log and swap list.
+OWN_ECO_LOG ?= $(FLOW_WORK)/logs/asap7/royan_crf/$(FINAL_VARIANT)/5_4_eco.log
+OWN_ECO_SWAPS ?= $(FLOW_FINAL)/5_4_eco_swaps.txt
+
+.PHONY: check-eco check-eco-selftest
+check-eco:
+	mkdir -p $(OWN_CHECKS)
+	set -o pipefail; ECO_LOG=$(OWN_ECO_LOG) ECO_SWAPS=$(OWN_ECO_SWAPS) tclsh scripts/check_eco.tcl \
+	  | tee $(OWN_CHECKS)/eco.rpt
+
+# A copy of the log with -0.1 ps before the ECO and 101 swaps, beside a
+# list of 101 swaps, must fail on both.
+check-eco-selftest:
+	mkdir -p $(OWN_CHECKS)/selftest
+	sed -e '/^ECO before:$$/{n;s/^worst slack max .*/worst slack max -0.1/;}' \
+	  -e 's/^ECO: [0-9]* cells swapped to SLVT in all$$/ECO: 101 cells swapped to SLVT in all/' \
+	  $(OWN_ECO_LOG) > $(OWN_CHECKS)/selftest/eco.log
+	for index in $$(seq 101); do echo "selftest_$$index BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL"; done \
+	  > $(OWN_CHECKS)/selftest/eco_swaps.txt
+	if ECO_LOG=$(OWN_CHECKS)/selftest/eco.log ECO_SWAPS=$(OWN_CHECKS)/selftest/eco_swaps.txt \
+	    tclsh scripts/check_eco.tcl > $(OWN_CHECKS)/selftest/check_eco.log; then \
+	  echo "check_eco passed -0.1 ps before the ECO and 101 swaps"; exit 1; \
+	fi
+	grep -x 'FAIL setup of the routed base before the ECO -0.1 ps, limit 0 ps' $(OWN_CHECKS)/selftest/check_eco.log
+	grep -x 'FAIL cells swapped to SLVT by the ECO 101, limit 100' $(OWN_CHECKS)/selftest/check_eco.log
 
 # Each RAM's clock arrival and its read, write and write-hold slack at the
 # slow and the fast corner (a report; it judges nothing).

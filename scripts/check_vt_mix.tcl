@@ -38,16 +38,19 @@ foreach {title counts} [list "without fill, decap and tap" $logic "all standard 
 }
 
 # VERDICT
+# The specification caps SLVT at 25% of the cells. Release 1.1 holds it to
+# 10%, its leakage target.
+set slvt_limit 10.0
 set cells [tcl::mathop::+ {*}[dict values $logic]]
 set slvt [share $logic SL]
 if {[llength $unknown]} {
   puts "FAIL SLVT share: [llength $unknown] cells of no known threshold: [lrange [lsort -unique $unknown] 0 4]"
 } elseif {!$cells} {
   puts "FAIL SLVT share: no standard cell in $::env(VT_ODB)"
-} elseif {$slvt > 25.0} {
-  puts [format "FAIL SLVT share %.1f%% of %d cells, limit 25%%" $slvt $cells]
+} elseif {$slvt > $slvt_limit} {
+  puts [format "FAIL SLVT share %.1f%% of %d cells, limit %g%%" $slvt $cells $slvt_limit]
 } else {
-  puts [format "PASS SLVT share %.1f%% of %d cells, limit 25%%" $slvt $cells]
+  puts [format "PASS SLVT share %.1f%% of %d cells, limit %g%%" $slvt $cells $slvt_limit]
   puts "VT MIX PASS"
   exit 0
 }

@@ -1,31 +1,28 @@
-# Cell census of a database: cells by name prefix (the tool that added them
-# names them: clkbuf_/clkload for the tree builder, hold for hold repair,
-# wire/split/rebuffer/max_cap for the design repairs), and every cell on the
-# clock network from the clk port to the register and RAM clock pins, by
-# name prefix and master. It is a report and judges nothing.
-#
-#   CENSUS_ODB=build/flow/results/asap7/royan_crf/eco/6_final.odb \
-#     openroad -no_init -no_splash -exit scripts/report_cell_census.tcl
-#
-# A database without a clk port or without any cell on the clock network
-# stops the script with an error.
-
+if {![info exists ::env(CENSUS_ODB)] || ![file readable $::env(CENSUS_ODB)]} {
+  puts "FAIL cell census: set CENSUS_ODB to a readable database"
+  puts "CELL CENSUS FAIL"
+  exit 1
+}
 read_db $::env(CENSUS_ODB)
 set block [ord::get_db_block]
 
+# CELLS BY PREFIX
 # The leaf name (after the last unescaped /) is sorted by the prefixes that
 # OpenROAD's steps and this flow's hooks give their cells; any other cell
 # keeps its name from synthesis and counts as "(design)".
 # Resizer cells are the prefix and a number, tree cells the prefix and "_".
-set ::tool_prefixes {clkbuf_leaf_ clkbuf_regs clkbuf_ clkload delaybuf_ ram_clkbuf
+# The RAM clock branch of the tree step names its cells ram_clk and a word
+# (ram_clkbuf_0, ram_clktrunk_0, ram_clkchain_0_1).
+set ::tool_prefixes {clkbuf_leaf_ clkbuf_regs clkbuf_ clkload delaybuf_ ram_clk[a-z]*
   hold wire split rebuffer max_cap max_length place clone input output
   scan_in_buffer scan_out_buffer eco TAP_TAPCELL_ROW PHY_EDGE_ROW FILLER DECAP}
+set tree_step_prefixes {clkbuf_leaf clkbuf_regs clkbuf clkload delaybuf ram_clk*}
 
 proc name_prefix {name} {
   regsub -all {\\/} $name {@} flat
   set leaf [lindex [split $flat /] end]
   foreach p $::tool_prefixes {
-    if {[regexp "^${p}\[_0-9\]" $leaf]} { return [string trimright $p _] }
+    if {[regexp "^(${p})\[_0-9\]" $leaf -> prefix]} { return [string trimright $prefix _] }
   }
   return "(design)"
 }
@@ -41,14 +38,27 @@ foreach inst [$block getInsts] {
 }
 puts "CENSUS database $::env(CENSUS_ODB)"
 puts "CENSUS standard cells $total"
+set tree_step 0
 foreach p [lsort [array names by_prefix]] {
   puts [format "CENSUS prefix %-24s %7d" $p $by_prefix($p)]
+  foreach pattern $tree_step_prefixes {
+    if {[string match $pattern $p]} {
+      incr tree_step $by_prefix($p)
+      break
+    }
+  }
 }
+puts "CENSUS tree step cells $tree_step"
 
-# Clock network: cells whose master is a buffer, an inverter, a delay cell
-# or a clock gate are followed to their outputs; any other cell is a sink.
+# CLOCK NETWORK
+# Cells whose master is a buffer, an inverter, a delay cell or a clock gate
+# are followed to their outputs, and any other cell is a sink.
 set bterm [$block findBTerm clk]
-if {$bterm eq "NULL"} { error "no clk port in $::env(CENSUS_ODB)" }
+if {$bterm eq "NULL"} {
+  puts "FAIL cell census: no clk port in $::env(CENSUS_ODB)"
+  puts "CELL CENSUS FAIL"
+  exit 1
+}
 set queue [list [$bterm getNet]]
 array set seen_net {}
 array set tree_prefix {}
@@ -78,7 +88,11 @@ while {[llength $queue]} {
     }
   }
 }
-if {$tree == 0} { error "no cell on the clock network of $::env(CENSUS_ODB)" }
+if {$tree == 0} {
+  puts "FAIL cell census: no cell on the clock network of $::env(CENSUS_ODB)"
+  puts "CELL CENSUS FAIL"
+  exit 1
+}
 puts "CENSUS clock nets [array size seen_net], cells on them $tree, sink pins $sinks"
 foreach p [lsort [array names tree_prefix]] {
   puts [format "CENSUS clock prefix %-18s %7d" $p $tree_prefix($p)]
@@ -86,3 +100,15 @@ foreach p [lsort [array names tree_prefix]] {
 foreach m [lsort [array names tree_master]] {
   puts [format "CENSUS clock master %-24s %7d" $m $tree_master($m)]
 }
+
+# HOLD CELLS
+# Release 1.1 allows at most 1,000 cells of hold repair in the final netlist.
+set hold_limit 1000
+set hold [expr {[info exists by_prefix(hold)] ? $by_prefix(hold) : 0}]
+if {$hold > $hold_limit} {
+  puts "FAIL hold cells $hold, limit $hold_limit"
+  puts "CELL CENSUS FAIL"
+  exit 1
+}
+puts "PASS hold cells $hold, limit $hold_limit"
+puts "CELL CENSUS PASS"

@@ -126,8 +126,9 @@ report_clock_skew -setup -digits 1 >> $report_file
 report_clock_skew -hold -digits 1 >> $report_file
 
 # VERDICT
-# No skew or insertion limit is stated for this block, so the figures are
-# reported and only a missing arrival fails.
+# Release 1.1 holds the register skew to 50 ps at the slow corner, where
+# setup binds. The fast corner's skew is reported and not judged.
+set skew_limit 50.0
 set registers [llength [dict get $late registers]]
 set rams [llength [dict get $late RAMs]]
 if {[llength $missing] || !$registers || $rams != $ram_count} {
@@ -136,7 +137,16 @@ if {[llength $missing] || !$registers || $rams != $ram_count} {
   puts "CLOCK TREE FAIL"
   exit 1
 }
+lassign [spread [dict get $late registers]] register_low register_mean register_high
+set register_skew [expr {$register_high - $register_low}]
+if {$corner eq "slow" && $register_skew > $skew_limit} {
+  puts [format "FAIL clk at %s: register skew %.1f ps, limit %g ps, register late arrival %.1f to %.1f ps, see %s" \
+    $corner $register_skew $skew_limit $register_low $register_high $report_file]
+  puts "CLOCK TREE FAIL"
+  exit 1
+}
+set judged [expr {$corner eq "slow" ? [format "limit %g ps" $skew_limit] : "not judged"}]
 lassign [spread [dict get $late all]] low mean high
-puts [format "PASS clk at %s: %d registers and %d RAMs timed, late insertion %.1f / %.1f / %.1f ps, skew %.1f ps, see %s" \
-  $corner $registers $rams $low $mean $high [expr {$high - $low}] $report_file]
+puts [format "PASS clk at %s: %d registers and %d RAMs timed, late insertion %.1f / %.1f / %.1f ps, register skew %.1f ps, %s, see %s" \
+  $corner $registers $rams $low $mean $high $register_skew $judged $report_file]
 puts "CLOCK TREE PASS"

@@ -76,3 +76,27 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 # POWER
 [power]
 workload = "test=workload"
+
+# RELEASE 1.1
+# Power and margin taken back from release 1.0 with the same function,
+# ports, outline, RAMs, clock and limits.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "clock_power_mw"
+max = 6.4                              # 15% under release 1.0's 7.57 mW
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 23.0                             # 5% under release 1.0's 24.18 mW
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.025
+
+[[goal]]
+figure = "cell_leakage_mw"
+value = "leakage_power_mw - 1.03"      # the RAMs' leakage at TT
