@@ -131,30 +131,35 @@ module crf_cfl
 
   // CHROMA CORRECTION
   // base = 512 + 4 * offset + ((scale * (average - mean) + 4) >> 3) for every
-  // chroma sample, registered in the cycle before the CbCr block.
+  // chroma sample, registered in the cycle before the CbCr block. The terms
+  // added after the shift are added before it at eight times their value, so
+  // a single carry-propagate adder follows the product.
   logic signed [11:0] base [32];
   logic signed [11:0] base_next [32];
+  logic signed [14:0] cb_bias;            // 4 + 8 * (512 + 4 * offset)
+  logic signed [14:0] cr_bias;
+
+  assign cb_bias = 15'sd4 + (15'sd512 + 15'(cb_offset) * 15'sd4) * 15'sd8;
+  assign cr_bias = 15'sd4 + (15'sd512 + 15'(cr_offset) * 15'sd4) * 15'sd8;
 
   for (genvar y = 0; y < 4; y++) begin : g_base_row
     for (genvar x = 0; x < 8; x++) begin : g_base_col
       logic signed [3:0]  scale;
-      logic signed [3:0]  offset;
+      logic signed [14:0] bias;
       logic signed [10:0] diff;
-      logic signed [14:0] product;
-      logic signed [11:0] shift;
+      logic signed [14:0] sum;
 
       if (x % 2 == 0) begin : g_cb
         assign scale = cb_scale;
-        assign offset = cb_offset;
+        assign bias = cb_bias;
       end else begin : g_cr
         assign scale = cr_scale;
-        assign offset = cr_offset;
+        assign bias = cr_bias;
       end
 
       assign diff = $signed({1'b0, average[4*y+x/2]}) - $signed({1'b0, mean});
-      assign product = scale * diff;
-      assign shift = 12'((product + 15'sd4) >>> 3);
-      assign base_next[8*y+x] = 12'sd512 + 12'(offset) * 12'sd4 + shift;
+      assign sum = scale * diff + bias;
+      assign base_next[8*y+x] = 12'(sum >>> 3);
     end
   end
 

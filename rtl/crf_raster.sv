@@ -5,6 +5,8 @@ module crf_raster
   input  logic         clk,
   input  logic         rst,
   input  logic         test_en,
+  input  logic         in_valid_early,    // in_info_early holds a block due two cycles later
+  input  logic [63:0]  in_info_early,
   input  logic         in_valid,
   input  logic [319:0] in_samples,
   input  logic [63:0]  in_info,
@@ -46,20 +48,22 @@ module crf_raster
   endfunction
 
   // Words of lines 0 to line-1 in RAM ram, for lines of 3 x third + rest words.
+  // The lines that give the RAM one word more are counted before the sum, so
+  // the base is a single adder after the product.
   function automatic logic [7:0] line_base(input logic [3:0] line, input logic [1:0] ram,
                                            input logic [4:0] third, input logic [1:0] rest);
-    logic [8:0] whole;
     logic [3:0] same;
     logic [3:0] next;
+    logic [3:0] longer;
 
-    whole = 9'(line * third);
     same = 4'((line + 4'd2 - 4'(ram)) / 4'd3);
     next = 4'((line + 4'd2 - 4'(next_ram(ram))) / 4'd3);
     case (rest)
-      2'd1: return 8'(whole + 9'(same));
-      2'd2: return 8'(whole + 9'(line - next));
-      default: return 8'(whole);
+      2'd1: longer = same;
+      2'd2: longer = line - next;
+      default: longer = 4'd0;
     endcase
+    return 8'(line * third) + 8'(longer);
   endfunction
 
   // BLOCK FIELDS
@@ -83,58 +87,107 @@ module crf_raster
 
   // CLOCK GATE
   logic       gated_clk;
+  logic       ahead;                      // step 0 of a block is planned this cycle
   logic [1:0] write_step;
   logic [1:0] term_seen;
   logic       read_valid;
 
   crf_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (rst | in_valid | write_step != 2'd0 | seg_term | term_seen != 2'd0 | read_valid),
+    .enable    (rst | in_valid_early | ahead | in_valid | write_step != 2'd0 | seg_term
+                | term_seen != 2'd0 | read_valid),
     .test_en   (test_en),
     .gated_clk (gated_clk)
   );
 
   // WRITE PLACEMENT
-  // The predictor holds a block on its outputs for the three write steps.
+  // The column pass holds a block on in_info_early two cycles before the
+  // predictor presents it for its three write steps. The fields that place
+  // its words are registered from there, and the RAM controls of each step
+  // in the cycle before the step, so the address arithmetic and the word
+  // select stay off the RAM inputs. Blocks come at least three cycles apart,
+  // so the fields hold until the block's last step is planned.
+  logic [1:0] early_kind;
+  logic [4:0] early_area;
+  logic [6:0] early_words;                // words per line
+  logic [6:0] early_first_word;
+  logic [1:0] plan_kind;
+  logic [4:0] plan_area;
+  logic [4:0] plan_third;
+  logic [1:0] plan_rest;
+  logic [1:0] plan_first_ram;
+
+  assign early_kind = in_info_early[INFO_KIND +: 2];
+  assign early_area = in_info_early[INFO_AREA +: 5];
+  assign early_words = {1'b0, in_info_early[INFO_WIDTH +: 5], 1'b0} + 7'd2;
+  assign early_first_word = {1'b0, early_area, 1'b0} + {3'd0, early_kind, 2'd0};
+
+  // Only the placement fields of the early info are used.
+  logic unused_early;
+
+  assign unused_early = ^{in_info_early[63:INFO_TAG], in_info_early[INFO_AREA-1:INFO_FIRST],
+                          in_info_early[INFO_KIND-1:0]};
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      ahead <= 1'b0;
+    end else begin
+      ahead <= in_valid_early;
+    end
+    if (in_valid_early) begin
+      plan_kind <= early_kind;
+      plan_area <= early_area;
+      plan_third <= 5'(early_words / 7'd3);
+      plan_rest <= 2'(early_words % 7'd3);
+      plan_first_ram <= 2'(early_first_word % 7'd3);
+    end
+  end
+
   logic       writing;
-  logic [1:0] step;
-  logic [6:0] line_words;
-  logic [4:0] third;
-  logic [1:0] rest;
-  logic [1:0] first_ram;
-  logic [6:0] first_word;
+  logic       plan_valid;                 // a write step follows
+  logic [1:0] plan_step;
 
   assign writing = in_valid | write_step != 2'd0;
-  assign step = in_valid ? 2'd0 : write_step;
-  assign line_words = {1'b0, width_code, 1'b0} + 7'd2;
-  assign third = 5'(line_words / 7'd3);
-  assign rest = 2'(line_words % 7'd3);
-  assign first_word = {1'b0, area, 1'b0} + {3'd0, kind, 2'd0};
-  assign first_ram = 2'(first_word % 7'd3);
+  assign plan_valid = ahead | in_valid | write_step == 2'd1;
+  assign plan_step = ahead ? 2'd0 : (in_valid ? 2'd1 : 2'd2);
 
   logic [2:0]       write_word;           // RAM r takes a word this step
   logic [2:0][7:0]  write_addr;
+  logic [2:0][1:0]  write_row;
+  logic [2:0]       write_half;
+  logic [7:0][39:0] block_words;          // word (row, half) at 2 x row + half
   logic [2:0][63:0] write_data;
-  logic [2:0][3:0]  write_line;
-  logic [2:0][5:0]  write_index;
+
+  assign block_words = in_samples;
 
   for (genvar r = 0; r < 3; r++) begin : g_place
-    logic [1:0] offset;
-    logic [3:0] placement;
-    logic [1:0] row;
-    logic       half;
+    logic [1:0]  offset;
+    logic [3:0]  placement;
+    logic [3:0]  plan_line;
+    logic [5:0]  plan_index;
+    logic [39:0] samples;
 
-    assign offset = first_ram == 2'(r) ? 2'd0 : (next_ram(first_ram) == 2'(r) ? 2'd1 : 2'd2);
-    assign placement = block_word(step, offset);
-    assign row = placement[2:1];
-    assign half = placement[0];
-    assign write_word[r] = writing && placement[3];
-    assign write_line[r] = {kind, 2'd0} + {2'd0, row};
-    assign write_index[r] = {area, half};
-    assign write_addr[r] = line_base(write_line[r], 2'(r), third, rest) + 8'(write_index[r] / 6'd3);
+    assign offset = 2'(r) == plan_first_ram ? 2'd0
+                  : (2'(r) == next_ram(plan_first_ram) ? 2'd1 : 2'd2);
+    assign placement = block_word(plan_step, offset);
+    assign plan_line = {plan_kind, 2'd0} + {2'd0, placement[2:1]};
+    assign plan_index = {plan_area, placement[0]};
+
+    always_ff @(posedge gated_clk) begin
+      if (rst) begin
+        write_word[r] <= 1'b0;
+      end else begin
+        write_word[r] <= plan_valid && placement[3];
+      end
+      write_addr[r] <= line_base(plan_line, 2'(r), plan_third, plan_rest) + 8'(plan_index / 6'd3);
+      write_row[r] <= placement[2:1];
+      write_half[r] <= placement[0];
+    end
+
+    assign samples = block_words[{write_row[r], write_half[r]}];
 
     for (genvar s = 0; s < 4; s++) begin : g_sample
-      assign write_data[r][16*s +: 16] = {in_samples[10*(8*row+4*half+s) +: 10], 6'd0};
+      assign write_data[r][16*s +: 16] = {samples[10*s +: 10], 6'd0};
     end
   end
 
@@ -357,7 +410,19 @@ module crf_raster
   assign term_ok = in_time & ~term_seen & {2{stage_empty}};
 
   // CHECKS
-  logic term_parity;                      // bank of the next terminating beat
+  logic       term_parity;                // bank of the next terminating beat
+  logic [1:0] step;
+  logic [6:0] line_words;
+  logic [4:0] third;
+  logic [1:0] rest;
+  logic [1:0] first_ram;
+
+  // Placement formed from the held block in the write cycle itself
+  assign step = in_valid ? 2'd0 : write_step;
+  assign line_words = {1'b0, width_code, 1'b0} + 7'd2;
+  assign third = 5'(line_words / 7'd3);
+  assign rest = 2'(line_words % 7'd3);
+  assign first_ram = 2'(({1'b0, area, 1'b0} + {3'd0, kind, 2'd0}) % 7'd3);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -376,8 +441,25 @@ module crf_raster
           else $error("raster: RAM %0d written and read in one cycle", i);
       end
       for (int r = 0; r < 3; r++) begin
-        assert (!write_word[r] || 2'((write_line[r] + 4'(write_index[r] % 6'd3)) % 4'd3) == 2'(r))
-          else $error("raster: word of line %0d placed in RAM %0d", write_line[r], r);
+        logic [1:0] offset;
+        logic [3:0] placement;
+        logic [3:0] write_line;
+        logic [5:0] write_index;
+
+        offset = first_ram == 2'(r) ? 2'd0 : (next_ram(first_ram) == 2'(r) ? 2'd1 : 2'd2);
+        placement = block_word(step, offset);
+        write_line = {kind, 2'd0} + {2'd0, placement[2:1]};
+        write_index = {area, placement[0]};
+        assert (write_word[r] == (writing && placement[3]))
+          else $error("raster: write of RAM %0d out of step", r);
+        if (write_word[r]) begin
+          assert (write_row[r] == placement[2:1] && write_half[r] == placement[0]
+                  && write_addr[r] == line_base(write_line, 2'(r), third, rest)
+                                      + 8'(write_index / 6'd3))
+            else $error("raster: registered word or address of RAM %0d wrong in step %0d", r, step);
+          assert (2'((write_line + 4'(write_index % 6'd3)) % 4'd3) == 2'(r))
+            else $error("raster: word of line %0d placed in RAM %0d", write_line, r);
+        end
       end
       assert (!(in_valid && write_step != 2'd0))
         else $error("raster: block arrives during the writes of another");

@@ -272,22 +272,24 @@ module royan_crf
   logic [2:0]   out_space;
 
   crf_raster u_raster (
-    .clk           (clk),
-    .rst           (back_rst),
-    .test_en       (scan_en),
-    .in_valid      (cfl_valid),
-    .in_samples    (cfl_samples),
-    .in_info       (cfl_info),
-    .seg_term      (seg_term),
-    .seg_term_bank (seg_term_bank),
-    .stage_empty   (stage_empty),
-    .out_space     (out_space),
-    .bank_ready    (bank_ready),
-    .term_ok       (term_ok),
-    .beat_valid    (beat_valid),
-    .beat_data     (beat_data),
-    .beat_last     (beat_last),
-    .beat_user     (beat_user)
+    .clk            (clk),
+    .rst            (back_rst),
+    .test_en        (scan_en),
+    .in_valid_early (col_valid_next),
+    .in_info_early  (col_info),
+    .in_valid       (cfl_valid),
+    .in_samples     (cfl_samples),
+    .in_info        (cfl_info),
+    .seg_term       (seg_term),
+    .seg_term_bank  (seg_term_bank),
+    .stage_empty    (stage_empty),
+    .out_space      (out_space),
+    .bank_ready     (bank_ready),
+    .term_ok        (term_ok),
+    .beat_valid     (beat_valid),
+    .beat_data      (beat_data),
+    .beat_last      (beat_last),
+    .beat_user      (beat_user)
   );
 
   // OUTPUT
