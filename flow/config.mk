@@ -65,19 +65,40 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {50 50}
 export POST_GLOBAL_PLACE_TCL = $(ROYAN_FLOW)/scripts/scan_stitch.tcl
 
 # CLOCK TREE
-# The RAM clock pins are taken off the clock net before the tree and hung
-# on its leaves after it. Timing is repaired after the tree with the port
-# budgets read again, so the stock repair inside the tree step is skipped.
-# With the stock limit of 60% of the sinks on either side of a split, R2's
-# tree fed west registers from an east tap through a 150 um wire and a
-# buffer that the tree's repair added. A limit of 75% and a buffer every
-# 50 um keep each branch short and alike.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+# The RAM clock pins are taken off the clock net before the tree and get a
+# branch of their own after it. Timing is repaired after the tree with the
+# port budgets read again, so the stock repair inside the tree step is
+# skipped. With the stock limit of 60% of the sinks on either side of a
+# split, R2's tree fed west registers from an east tap through a 150 um
+# wire and a buffer that the tree's repair added. A limit of 75% and a
+# buffer every 50 um keep each branch short and alike. Leaves are driven by
+# BUFx6f, which carries their ten or so registers, and the builder adds no
+# dummy loads: in release 1.0 the all-BUFx12 tree and its 802 dummy loads
+# drew 7.57 mW, a third of the standard-cell power.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_buffer BUFx6f_ASAP7_75t_L -dont_use_dummy_load \
   -distance_between_buffers 50 -clustering_unbalance_ratio 0.75
 export PRE_CTS_TCL = $(ROYAN_FLOW)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(ROYAN_FLOW)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ROYAN_SDC = $(ROYAN_FLOW)/constraints/func.sdc
+
+# After the branches under the clock gates are brought to one mean,
+# registers move between nearby leaves until each is clocked within
+# ROYAN_SKEW_BAND ps of the mean, and port registers within ROYAN_PORT_BAND
+# of theirs, which is ROYAN_INPUT_ADVANCE ps before the mean for registers
+# that take an input port.
+export ROYAN_SKEW_BAND = 20
+export ROYAN_PORT_BAND = 12
+export ROYAN_INPUT_ADVANCE = 10
+
+# SLVT cells with over ROYAN_VT_FLOOR ps of setup slack after the tree go
+# to LVT, down to ROYAN_SLVT_TARGET percent of the cells, and a path that
+# falls under ROYAN_VT_MARGIN ps gets its cells back.
+export ROYAN_VT_FLOOR = 35
+export ROYAN_VT_MARGIN = 25
+export ROYAN_SLVT_TARGET = 5
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
@@ -86,6 +107,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL = $(ROYAN_FLOW)/scripts/route_layers.tcl
 
 # TIMING REPAIR
+# In release 1.0 setup fell by 13.5 ps from the global-route estimate to the
+# extracted routes, and the ECO stage swaps cells on every path under 10 ps.
+# The repairs after the tree and at global route therefore aim at 25 ps.
+export SETUP_SLACK_MARGIN = 25
 export HOLD_SLACK_MARGIN = 10
 
 # On R2, pins over 250 ps of slew at global route had up to 16% more slew

@@ -23,12 +23,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # The flow writes the port budgets into its own SDCs with the reference
   # register chosen when the tree is built, on the placement estimate, and
   # keeps it to the end. Sign-off chooses it again on the routed tree. In
-  # run R7 the two choices were 17.9 ps apart at FF: the ECO session read
-  # +2.1 ps of hold on the input paths where sign-off read -15.8 ps, and
-  # the inputs' registers were clocked up to 40 ps after the mean. The flow
-  # therefore repairs input hold against a minimum input delay 30 ps
-  # earlier than the budget; sign-off and the hand-off SDCs keep the budget.
-  set input_hold_margin 30
+  # run R7 the two choices were 17.9 ps apart at FF, and R8 repaired input
+  # hold against a minimum input delay 30 ps earlier than the budget. With
+  # the port registers held near the mean since run R9, R9's global routes
+  # read +40.2 ps of input hold at FF with the sign-off's choice, against
+  # the 10 ps that the repair aims at with the 30 ps margin, so the choices
+  # no longer differ. The margin is 10 ps, for the change from global to
+  # detailed routes; sign-off and the hand-off SDCs keep the budget.
+  set input_hold_margin 10
 
   # In the flow scan_en is free but still constant in this mode, so its
   # setup paths to the 8,567 scan and clock-gate test enables are not

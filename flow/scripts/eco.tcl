@@ -71,7 +71,7 @@ proc swappable {inst} {
   set name [$inst getName]
   if {[$master isBlock] || [$inst isDoNotTouch]} { return 0 }
   if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} { return 0 }
-  if {[regexp {(^|/)(hold|clkbuf|delaybuf|ram_clk)} $name]} { return 0 }
+  if {[regexp {(^|/)(hold|clk|delaybuf|ram_clk)} $name]} { return 0 }
   return 1
 }
 

@@ -10,7 +10,7 @@ picture = globals()["picture"]
 # Cells that a repair or the tree builder added are named by the step and a
 # number, also inside a unit, and are drawn apart from the units because
 # they sit where their nets run.
-CLOCK_TREE = r"^(clkbuf|clkload|delaybuf|ram_clkbuf)"
+CLOCK_TREE = r"^(clk|delaybuf|ram_clk)"
 BUFFERS = r"^((hold|wire|split|rebuffer|place|clone|input|output|max_cap|max_length|load_slew)\d+|scan_(in|out)_buffer_\d+)$"
 
 UNITS = [
