@@ -209,6 +209,16 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 116,450
      - 14,947 (sign-off figure)
      - :doc:`r8_release`
+   * - R9
+     - tree experiments E1 to E6 on R8's placement, and a trial of ``b55685d`` with a draft of ``8480247``'s flow to global route (not routed; figures on the estimates)
+     - +16.9 (global route)
+     - 
+     - 
+     - 0
+     - not run
+     - 
+     - 
+     - :doc:`r9_trial`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the
