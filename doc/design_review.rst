@@ -279,8 +279,8 @@ Budgets
 
 The first round also recomputed the plan's budgets and found no fault in
 them. The lane loop fitted only with SLVT on its critical cells, and the IR
-drop could not be judged from the plan, which gave no strap widths. We check
-them on the built design as follows. Figures marked as estimates rest on the
+drop could not be judged from the plan, which gave no strap widths. Both
+are checked on the built design as follows. Figures marked as estimates rest on the
 RAMs' abstract, typical-only models.
 
 .. list-table::

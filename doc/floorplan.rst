@@ -124,7 +124,7 @@ The RAMs' supply rails on M4 are reached from the M5 straps that cross them.
 The M6 to M7 vias use a cut pitch of 0.34 um by 0.08 um to keep the deck's
 via spacing. The chip's M8 straps are assumed to cross the block every 30 um
 for each rail (VDD from 7.5 um and VSS from 22.5 um above the south edge)
-and to feed it at every crossing with our M7 straps. That gives 70 feed
+and to feed it at every crossing with the block's M7 straps. That gives 70 feed
 points for VDD and 75 for VSS, which ``scripts/ir_sources.tcl`` writes from
 the floorplan database into the sign-off configuration.
 
@@ -376,10 +376,10 @@ of the 8,556 scan flops and to the test enables of the 11 clock gates, in
 both directions of the switch. With ``scan_en`` free, the shift and the
 capture paths of every flop are timed at 10 ns in this mode.
 
-We timed the database of release 1.0 (run R8) again with these constraints,
-using the sign-off's timing group. All eight timing checks pass, and mode
+The database of release 1.0 (run R8) was timed again with these
+constraints, using the sign-off's timing group. All eight timing checks pass, and mode
 func reads the same slacks as in R8. The figures by pin come from an
-OpenSTA session of our own with the same parasitics and constraints, whose
+own OpenSTA session with the same parasitics and constraints, whose
 worst setup equals the sign-off's. Mode shift now reads this (ps):
 
 .. list-table::

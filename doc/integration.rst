@@ -118,8 +118,8 @@ height of the core (y = 3.231 to 144.729 um). VDD and VSS alternate every
 9.6 um, so each rail has a strap every 19.2 um (14 VDD and 15 VSS straps).
 The chip's M8 straps must cross them and connect at every crossing.
 
-The sign-off's IR analysis feeds each rail where we assumed the chip's M8
-straps cross the block. We assumed the straps of each rail 30 um apart,
+The sign-off's IR analysis feeds each rail where the chip's M8 straps are
+assumed to cross the block: the straps of each rail 30 um apart,
 VDD from y = 7.5 um and VSS from y = 22.5 um above the south edge, which
 gives 70 VDD and 75 VSS feed points (``make ir-sources`` writes them from the floorplan). The drop
 inside the block was then 1.916% on VDD (13.4 mV) and 1.495% on VSS

@@ -177,10 +177,15 @@ Mutants
 -------
 
 The sign-off mutant check runs on every landing, and its draw follows the
-RTL. The bench catches 28 of 30 mutants over all modules and 18 of 20 in
-control logic, against bars of 26 and 14 (``make function`` on commit
-``8583d40``, and the same with the bench's per-segment latency lines in
-``build/signoff/royan_crf`` of run R6). Four mutants survive:
+RTL. On the RTL of release 1.1 (commit ``b55685d``, and the same on
+``8480247`` in CI's ``make function``) the bench catches 29 of 30 mutants
+over all modules and 18 of 20 in control logic, against bars of 26 and 14;
+the check proves one more control mutant equivalent (``since_load[3]``
+stuck at 1 in the dispatcher) and sets three aside that sit on RAM pins.
+Three drawn mutants survive, the first three below. On the RTL of release
+1.0 (``make function`` on commit ``8583d40``, and run R6) the draw caught
+28 of 30 and 18 of 20, and all four below survived; the fourth is not in
+the draw of 1.1.
 
 - The predictor's clip with its lower bound changed from ``value < 0`` to
   ``value < 1``. A value of exactly 0 then takes the clip branch and returns
@@ -190,17 +195,18 @@ control logic, against bars of 26 and 14 (``make function`` on commit
   cycle before each CbCr block and in reset. No luma block comes between the
   bottom block and its CbCr block, so the extra load before the CbCr block
   repeats the value. A load in reset does change ``mean``, but the register
-  is loaded again before the next CbCr block uses it. We know of no
-  port-visible effect.
+  is loaded again before the next CbCr block uses it. No
+  port-visible effect is known.
 - The column pass's clock-gate enable with ``rst`` inverted. The gate is
   then off in reset and on in every other cycle. The registers behind it have
   no reset, and the predictor reads them only after both versions have
   clocked them alike, so only power changes.
-- The raster's ``width_known`` flag no longer cleared at the end of a drain.
+- (Release 1.0's draw.) The raster's ``width_known`` flag no longer cleared
+  at the end of a drain.
   It only feeds the rule that decides when a terminating beat may be taken,
   and the width it keeps belongs to the bank's earlier segment. The
   specification leaves the acceptance cycle of that beat open, and the bench
-  sees no change in data or latency. We have not shown that no width
+  sees no change in data or latency. It has not been shown that no width
   sequence can make it visible at the ports.
 
 The second and third break rules of the specification (when ``mean`` is
