@@ -22,10 +22,10 @@ CI_FLOW := FLOW_WORK=$(CURDIR)/build/ci-flow SKIP_REPORT_METRICS=1
 test ci:
 	$(MAKE) -j2 flow-checks function-checks
 
-.PHONY: function-checks flow-checks
+.PHONY: function-checks flow-checks pending-judge-selftest
 function-checks:
 	$(MAKE) cases-check model-test
-	$(MAKE) function bench-lanes5 reset-x reset-x-selftest bench-probe bench-probe-selftest
+	$(MAKE) function bench-lanes5 reset-x reset-x-selftest bench-probe bench-probe-selftest pending-judge-selftest
 
 flow-checks:
 	$(MAKE) $(CI_FLOW) flow-ci-place
@@ -185,13 +185,30 @@ signoff: flow-final
 	$(MAKE) --no-print-directory signoff-checks
 
 # The checks alone, on what the flow folder holds.
+# An own check that misses a target stays in as OPEN while tb/pending lists
+# it as "own:CHECK  reason" (scripts/own_checks.sh); unlisted it fails.
 signoff-checks:
 	status=0; \
-	for check in $(OWN_SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "FAIL own check $$check"; status=1; }; \
-	done; \
+	scripts/own_checks.sh tb/pending "$(MAKE) --no-print-directory" $(OWN_SIGNOFF_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) -D variant=$(FINAL_VARIANT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# The judge of the own checks must fail on a failing check that is not
+# listed and on a listed check that passes, and pass a listed miss.
+OWN_SELFTEST := build/pending-judge-selftest
+pending-judge-selftest:
+	mkdir -p $(OWN_SELFTEST)
+	printf 'own:false  listed miss\n' > $(OWN_SELFTEST)/listed
+	scripts/own_checks.sh $(OWN_SELFTEST)/listed "" true false > $(OWN_SELFTEST)/listed.log
+	grep -qx 'OPEN own check false is pending: listed miss' $(OWN_SELFTEST)/listed.log
+	if scripts/own_checks.sh $(OWN_SELFTEST)/none "" true false > $(OWN_SELFTEST)/unlisted.log; then \
+	  echo "own_checks.sh passed an unlisted failing check"; exit 1; fi
+	grep -qx 'FAIL own check false' $(OWN_SELFTEST)/unlisted.log
+	printf 'own:true  stale row\n' > $(OWN_SELFTEST)/stale
+	if scripts/own_checks.sh $(OWN_SELFTEST)/stale "" true > $(OWN_SELFTEST)/stale.log; then \
+	  echo "own_checks.sh passed a stale pending row"; exit 1; fi
+	grep -q '^FAIL own check true passes' $(OWN_SELFTEST)/stale.log
+	echo "pending-judge-selftest passed"
 
 # IR FEED POINTS
 # The sign-off feeds each rail where the chip's M8 straps cross the block's
