@@ -164,10 +164,16 @@ their own clock gates (``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``),
 is built after detailed placement by the flow's tree builder, and
 ``flow/scripts/cts_pre.tcl`` and ``cts_post.tcl`` shape it before and after.
 
-Tree builder settings:
+Release 1.1 changed the tree (commit ``8480247``; the tree of release 1.0
+is described in its own subsection below). Tree builder settings
+(``CTS_ARGS`` in ``flow/config.mk``):
 
-- ``BUFx12_ASAP7_75t_L`` only, so the tree is LVT and every stage has the
-  same drive.
+- ``BUFx12_ASAP7_75t_L`` at the root and in the trunk, ``BUFx6f_ASAP7_75t_L``
+  at the leaves, which drive about ten registers each. Both are LVT.
+- No dummy loads. In release 1.0 the all-``BUFx12`` tree and its 802 dummy
+  loads drew 7.57 mW of the 24.18 mW of standard-cell power; on R8's
+  placement the tree with ``BUFx6f`` leaves and no dummy loads drew a third
+  less on the estimate (run record R9, experiment E5).
 - Clock wires estimated on M5 (19 ohm/um) instead of the platform's clock
   average (51 ohm/um), and routed on M4 to M7.
 - A buffer every 50 um, and up to 75% of the sinks on either side of a
@@ -176,36 +182,68 @@ Tree builder settings:
   builder's clock-net repair added, and those registers came about 60 ps
   after the rest.
 
-The builder balances each gated subtree against the ungated one by the
-delay buffers it puts above the clock gates. In run R3 the mean late
-arrival of every clock gate's registers lay within 15 ps of the ungated
-registers' mean (380.9 ps at SS), so the gates themselves cost little skew.
-The register skew of R2 and R3 (94.4 ps at SS in R3) came from single
-branches: the long west branch above, and registers that the builder hangs
-on a net that also drives tree buffers, which arrive one level early. Run
-R6, with both removed, still has 95.9 ps at SS (71.1 ps at FF), and the
-release run R8 76.1 ps (56.8 ps at FF). There the
-ungated registers hold the latest arrival, where the RAM buffers hang 40 to
-80 um of wire on nets high in the ungated tree (run records R5 and R6), and
-the 40 ps aimed at is not met.
+Before the tree, the RAMs' clock pins leave the clock net, so that the
+builder does not give them a macro tree of their own.
 
-After the tree:
+After the tree (``flow/scripts/cts_post.tcl``), in this order:
 
 - Each register on a net that also drives tree buffers moves to the nearest
   leaf net below the same clock gate.
-- Each RAM gets its own ``BUFx12`` beside its clock pin, hung on the
-  ungated tree, so that the RAM is clocked in every cycle. Its arrival is
-  chosen as described below.
+- Branch balance (``domain_balance.tcl``): the builder balances the branches
+  under the 11 clock gates against the ungated branch a whole buffer at a
+  time. Each branch whose registers' mean arrival lies under the latest
+  mean gets ``BUFx4`` delay buffers in front of its root pin (the clock
+  gate's CLK, or the input of each highest buffer of the ungated branch),
+  in up to three rounds.
+- Sink balance (``sink_balance.tcl``): a register clocked more than 20 ps
+  from the mean (``ROYAN_SKEW_BAND``) moves to a leaf of the same clock gate
+  within 40 um whose registers are clocked at least 5 ps nearer its target,
+  up to six added registers a leaf, in up to four passes. Registers on port
+  paths are held within 12 ps (``ROYAN_PORT_BAND``), since the port budgets
+  count from the mean, and those that take an input port aim 10 ps before
+  the mean (``ROYAN_INPUT_ADVANCE``): their setup has over 40 ps to spare,
+  and each picosecond earlier is one less of hold delay on the input path.
+- RAM branch (``ram_clock.tcl``): the RAMs are clocked from a branch of
+  their own that starts at the ``clk`` port and shares no net with the
+  register tree. A trunk of ``BUFx12`` runs from the port to a hub in the
+  middle of the core, and each RAM hangs on the hub through a chain of
+  ``BUFx4`` ending in a ``BUFx12`` beside its clock pin. The chain's length
+  sets the RAM's arrival, as described below.
 - The scan chains keep their flops but are reordered so that flops on one
   leaf net follow each other. A scan link between two leaves sees their
   skew as a hold requirement.
 - Every net and cell of the clock network is marked ``dont_touch``, so the
-  later timing repairs buffer and resize data paths only, and every clock
-  buffer is one that the tree step placed and sized.
+  later timing repairs buffer and resize data paths only.
 - The constraints are read again once the tree exists, so that port budgets
-  count from the registers' mean clock arrival, and setup and hold are
-  repaired with the built clocks at the SS and FF corners, hold with a
-  10 ps margin.
+  count from the registers' mean clock arrival.
+- Vt recovery (``vt_recover.tcl``): synthesis maps freely to SLVT. Every
+  SLVT cell whose worst path keeps more than 35 ps of setup slack at SS
+  (``ROYAN_VT_FLOOR``) changes to its LVT twin, most slack first, down to
+  5% of the cells (``ROYAN_SLVT_TARGET``); a recovered cell on a path that
+  then falls under 25 ps (``ROYAN_VT_MARGIN``), or that drives a pin over
+  its slew limit, changes back.
+- Setup and hold are then repaired with the built clocks at the SS and FF
+  corners, setup to a margin of 25 ps (``SETUP_SLACK_MARGIN``) and hold to
+  10 ps. The margin of 25 ps covers the 13.5 ps by which release 1.0's
+  setup fell from the global-route estimate to the extracted routes, and
+  the ECO stage's 10 ps.
+
+Release 1.0's tree
+~~~~~~~~~~~~~~~~~~
+
+Release 1.0 used ``BUFx12_ASAP7_75t_L`` only, with the builder's dummy
+loads, and hung each RAM on the ungated register tree through a
+``BUFx12`` beside its clock pin, on the net among the three above its
+nearest leaf whose arrival came closest to the RAM's target. In run R3 the
+mean late arrival of every clock gate's registers lay within 15 ps of the
+ungated registers' mean (380.9 ps at SS), so the gates themselves cost
+little skew. The register skew of R2 and R3 (94.4 ps at SS in R3) came
+from single branches: the long west branch above, and registers that the
+builder hangs on a net that also drives tree buffers, which arrive one
+level early. Run R6, with both removed, still had 95.9 ps at SS (71.1 ps at
+FF), and the release run R8 76.1 ps (56.8 ps at FF). There the ungated
+registers held the latest arrival, where the RAM buffers hung 40 to 80 um
+of wire on nets high in the ungated tree (run records R5 and R6).
 
 RAM clock arrival
 ~~~~~~~~~~~~~~~~~
@@ -217,27 +255,39 @@ that adds hold slack takes the same time from the setup slack of the path
 through it. Moving the RAM clock earlier by its hold deficit therefore costs
 no write setup, and only a move beyond that trades write setup for read
 setup. For each RAM, with the slacks taken on the placed database right
-after the tree (RAM buffer beside the nearest leaf, before any repair):
+after the tree, on the shortest chain and before any repair:
 
 .. math::
 
-   a = \max\left(0,\; h_m - h_w,\; \frac{s_w - s_r}{2}\right)
+   a = \max\left(h_m - h_w,\; \frac{s_w - s_r}{2}\right)
 
 where ``s_r`` and ``s_w`` are the worst read and write setup slacks, ``h_w``
 the worst write hold slack and ``h_m`` the 10 ps hold margin. The RAM's
-buffer is then hung on the tree net, among the three nets above that leaf,
-whose arrival comes closest to the first arrival less ``a``. The flow
-prints each RAM's slacks, the arrival at every candidate net and the choice
-in the tree step's log.
+target arrival is its first arrival less ``a``; a negative ``a`` clocks it
+later. Its chain then gets as many buffers as bring it nearest the target,
+at least one every 80 um of the path from the hub, in up to four rounds,
+the first assuming 20 ps a buffer and later ones the delay that the RAM's
+own last change gave. The flow prints each RAM's slacks, target, arrival
+and chain length in the tree step's log.
 
-In run R5 the segment-buffer RAMs read into the output registers with over
-280 ps to spare and missed write setup by 85 to 125 ps before repair, with
-14 to 31 ps of hold deficit, so their target is earlier by that deficit
-only. For five of the six no candidate net came closer to it than the first
-one, so they stay beside their leaf. The staging RAMs missed read setup by
-42 to 57 ps with over 180 ps of write setup, so their targets are 112 and
-119 ps earlier, and the chosen nets come within 28 and 34 ps of them.
-The figures are in the run record.
+In the release run R10 the segment-buffer RAMs read into the output
+registers with 427 to 456 ps to spare and their write setup lay between
+-25.7 and +46.2 ps before repair, so their targets lay 21 to 67 ps after
+their first arrival; they were clocked at 369.8 to 416.7 ps at SS on the
+estimate through four or five chain buffers, within 12 ps of their
+targets. The staging RAMs read with 102.6 and 151.9 ps to spare and were
+clocked at 362.9 and 391.6 ps (targets 369.1 and 373.6 ps; the second is
+18 ps late, since one chain buffer more or less moves it by about 25 ps).
+
+Release 1.0 hung each RAM's buffer on the register tree, on the net among
+the three above its nearest leaf whose arrival came closest to the target,
+with ``a`` no less than 0. In run R5 the segment-buffer RAMs read into the
+output registers with over 280 ps to spare and missed write setup by 85 to
+125 ps before repair, with 14 to 31 ps of hold deficit, so their target was
+earlier by that deficit only. For five of the six no candidate net came
+closer to it than the first one. The staging RAMs missed read setup by 42
+to 57 ps with over 180 ps of write setup, so their targets were 112 and 119
+ps earlier, and the chosen nets came within 28 and 34 ps of them.
 
 Timing modes
 ------------
@@ -325,6 +375,16 @@ hold on the input paths at SS, +34.5 ps at TT and +20.6 ps at FF (R7:
 -21.3, -17.6 and -15.8 ps); the hold repairs left about 400 more hold cells
 in the netlist than in R7 (1,760 against 1,358), and the setup of the input
 paths stays at +60.0 ps or more at SS.
+
+Release 1.1 derives the margin again from its tree. The sink balance holds
+the port registers within 12 ps of the mean (input registers 10 ps before
+it), so the reference register that the flow chooses and the one that the
+sign-off chooses are both near the mean. On the global routes of the trial
+in run R9, ``make report-port-hold-grt``'s method (the reference chosen
+again as the sign-off chooses it) read +40.2 ps of input hold at FF, which
+is the repair's 10 ps aim plus the 30 ps margin: the two choices no longer
+differed. The margin is therefore 10 ps in release 1.1, for the change from
+global to detailed routes that R7's ECO session measured (about 8 ps).
 
 Exception on ``scan_en``
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -457,8 +517,9 @@ extracted wires, in a flow variant of its own (``make flow-eco``, script
 - A swap on a path that then holds by less than 1 ps at the fast corner is
   undone.
 - The driver of each pin over its slew limit changes to its SLVT twin.
-- While SLVT cells are over 24% of the cells, those with the most setup
-  slack at SS (over 60 ps) change back to their LVT twin; a recovered cell
+- While SLVT cells are over ``ECO_SLVT_TARGET`` of the cells (9% in
+  release 1.1, 24% in release 1.0), those with the most setup slack at SS
+  (over 60 ps) change back to their LVT twin; a recovered cell
   on a path that then falls under the setup margin, or that drives a pin
   over its slew limit, returns to SLVT.
 - Pins whose narrow side is an even multiple of the layer's minimum width
