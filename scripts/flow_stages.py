@@ -83,7 +83,12 @@ def outputs(work, globs):
 def prepare(work, settings):
     stamps = work / "stamps"
     current = digests(settings)
-    now = time.time() - len(STAGES)
+    # Dated after every input, also in a checkout made seconds ago, whose
+    # files may be newer than the clock less the stages' count.
+    design = json.loads((ROOT / "design.json").read_text())
+    inputs = ["design.json"] + design["files"] + [name for _, files, _ in STAGES for name in files]
+    newest = max((ROOT / name).stat().st_mtime for name in inputs)
+    now = max(time.time() - len(STAGES), newest + 1)
     reused = []
     changed = False
     for index, (stage, _, globs) in enumerate(STAGES):
