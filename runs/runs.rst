@@ -219,6 +219,16 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 
      - 
      - :doc:`r9_trial`
+   * - R10
+     - clean ``make signoff`` of ``8480247`` (release 1.1's RTL and tree), GDS, full sign-off: FAIL on hold (-2.1 ps at FF, one scan link), clock-pin slew at TT (four overfilled leaves) and the port-skew goal (30.4 ps, mode shift)
+     - +11.3 (sign-off; routed base +11.3)
+     - 0
+     - -2.1 at FF
+     - 0
+     - router 0; sign-off routing 0; deck 0 (87 of 435 windows)
+     - 114,329
+     - 14,666 (sign-off figure)
+     - :doc:`r10_candidate`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the
