@@ -104,9 +104,13 @@ proc insert_delay {iterm count index} {
   $iterm connect $net
 }
 
-# Every branch aims at the latest mean before any change. The first round
-# assumes 28 ps a buffer, later ones use what the branch's own buffers
-# gave, and a branch that overshoots loses buffers again.
+# Every branch aims at the latest mean before any change, with the number
+# of delay buffers that brings its mean before any change nearest to it.
+# The first round assumes 28 ps a buffer; once a branch has had buffers,
+# the delay that they gave it is kept as its step, also after they are
+# removed again, so that a branch does not swing between two counts (in
+# run R10 lane 1 got one buffer, lost it and got it again, and ended 38 ps
+# late).
 proc remove_delay {iterm} {
   set net [$iterm getNet]
   set driver [[driver_of $net] getInst]
@@ -128,6 +132,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 set ::delay_index 0
 set added [dict create]
+set steps [dict create]
 set before [domain_means]
 set means $before
 set latest [tcl::mathfunc::max {*}[dict values $before]]
@@ -142,14 +147,14 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[dict exists $added $domain]} {
       set count [dict get $added $domain]
     }
-    set step 28.0
     if {$count > 0} {
       set measured [expr {($mean - [dict get $before $domain]) / $count}]
       if {$measured > 5.0} {
-        set step $measured
+        dict set steps $domain $measured
       }
     }
-    set wanted [expr {max(0, $count + int(round(($latest - $mean) / $step)))}]
+    set step [expr {[dict exists $steps $domain] ? [dict get $steps $domain] : 28.0}]
+    set wanted [expr {max(0, int(round(($latest - [dict get $before $domain]) / $step)))}]
     if {$wanted > $count} {
       foreach root [dict get $roots $domain] {
         insert_delay $root [expr {$wanted - $count}] $::delay_index
