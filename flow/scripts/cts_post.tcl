@@ -180,7 +180,18 @@ report_clock_skew -hold
 source [file join [file dirname [info script]] vt_recover.tcl]
 
 # SETUP AND HOLD REPAIR
-repair_timing_helper
+# Setup first. Hold then may also use the RVT delay cells HB1 to HB4, which
+# the platform's dont-use list bars with every *xp* cell: in release 1.0
+# and run R10 the hold repair here strung 924 and 1,451 buffers, most of
+# them on the input ports' paths, which need 40 to 90 ps at FF each.
+repair_timing_helper -setup
+set hold_delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+if {![llength $hold_delay_cells]} {
+  error "no HB delay cells in the libraries"
+}
+unset_dont_use $hold_delay_cells
+repair_timing_helper -hold
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
