@@ -269,6 +269,78 @@ dict for {name master} $::original {
 }
 close $out
 
+# HOLD FIX
+# The repairs before routing aim at 10 ps of hold, and routing can take
+# that away: in run R10 a scan link from a staging register straight to
+# the SI pin of a dequantizer register ended at -2.1 ps at FF, with no cell
+# between the two flops. Each path that holds by less than the hold floor
+# plus 2 ps at the fast corner gets slower cells: every cell that drives
+# it, the launching register included but not the capturing one, changes
+# to its next slower twin (SLVT to LVT, LVT to RVT) if its worst setup
+# slack keeps more than ECO_RECOVER_MARGIN ps. Clock cells, clock gates
+# and this stage's setup swaps keep their masters. A changed cell on a
+# path that then falls under the setup margin changes back.
+proc slower_twin {master} {
+  set name [$master getName]
+  if {[regexp {_SL$} $name]} { return [vt_twin $master L] }
+  if {[regexp {_L$} $name]} { return [vt_twin $master R] }
+  return ""
+}
+proc hold_fixable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isDoNotTouch]} { return 0 }
+  if {[regexp {^(ICG|DHL|DLL)} [$master getName]]} { return 0 }
+  if {[regexp {(^|/)(clk|delaybuf|ram_clk)} [$inst getName]]} { return 0 }
+  if {[dict exists $::original [$inst getName]]} { return 0 }
+  return 1
+}
+set hold_target [expr {$hold_floor + 2.0}]
+set hold_fixed [dict create]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set ends [find_timing_paths -path_delay min -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $hold_target]
+  set fixes 0
+  foreach end $ends {
+    foreach inst [lrange [path_insts $end] 0 end-1] {
+      if {![hold_fixable $inst]} continue
+      set twin [slower_twin [$inst getMaster]]
+      if {$twin eq ""} continue
+      if {[inst_setup_slack $inst] <= $recover_margin} continue
+      set name [$inst getName]
+      if {![dict exists $hold_fixed $name]} {
+        dict set hold_fixed $name [$inst getMaster]
+      }
+      $inst swapMaster $twin
+      incr fixes
+    }
+  }
+  puts "ECO hold fix pass $pass: [llength $ends] endpoints under $hold_target ps, $fixes cells to a slower Vt"
+  if {!$fixes} break
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set ends [find_timing_paths -path_delay max -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max $setup_margin]
+  set undone 0
+  foreach end $ends {
+    foreach inst [path_insts $end] {
+      set name [$inst getName]
+      if {[dict exists $hold_fixed $name]} {
+        $inst swapMaster [dict get $hold_fixed $name]
+        dict unset hold_fixed $name
+        incr undone
+      }
+    }
+  }
+  puts "ECO hold fix setup pass $pass: [llength $ends] endpoints under $setup_margin ps, $undone cells back"
+  if {!$undone} break
+}
+puts "ECO hold fix: [dict size $hold_fixed] cells to a slower Vt"
+set out [open $::env(RESULTS_DIR)/5_4_eco_hold.txt w]
+dict for {name master} $hold_fixed {
+  puts $out "$name [$master getName] [[[$block findInst $name] getMaster] getName]"
+}
+close $out
+
 # PIN SHAPES
 # The kit forbids M4 and M5 shapes whose narrow side is an even multiple of
 # the minimum width (M4.W.3, M5.W.3). Pins drawn 0.048 um wide broke it on
