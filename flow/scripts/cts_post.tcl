@@ -140,6 +140,7 @@ proc is_register {iterm} {
 }
 
 source [file join [file dirname [info script]] domain_balance.tcl]
+source [file join [file dirname [info script]] leaf_split.tcl]
 source [file join [file dirname [info script]] sink_balance.tcl]
 source [file join [file dirname [info script]] ram_clock.tcl]
 

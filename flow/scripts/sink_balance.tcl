@@ -84,7 +84,7 @@ proc balance_pass {pass band port_band ports} {
     set driver [[driver_of $net] getInst]
     lassign [$driver getLocation] x y
     lappend leaves [dict create net $net arrival [expr {$total / [llength $registers]}] \
-      x $x y $y domain [clock_domain $net] added 0]
+      x $x y $y domain [clock_domain $net] added 0 sinks [llength $registers]]
   }
 
   set moves 0
@@ -111,6 +111,7 @@ proc balance_pass {pass band port_band ports} {
         set candidate [lindex $leaves $index]
         if {[dict get $candidate domain] ne $domain || [dict get $candidate net] eq $net} continue
         if {[dict get $candidate added] >= $::balance_added} continue
+        if {[dict get $candidate sinks] >= $::leaf_max} continue
         set distance [expr {abs([dict get $candidate x] - $x) + abs([dict get $candidate y] - $y)}]
         if {$distance > $::balance_radius} continue
         set error [expr {abs([dict get $candidate arrival] - $target)}]
@@ -125,6 +126,7 @@ proc balance_pass {pass band port_band ports} {
       $iterm disconnect
       $iterm connect [dict get $candidate net]
       dict incr candidate added
+      dict incr candidate sinks
       dict set ::balance_moved [$inst getName] 1
       lset leaves $best $candidate
       incr moves
