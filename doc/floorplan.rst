@@ -194,11 +194,21 @@ After the tree (``flow/scripts/cts_post.tcl``), in this order:
   time. Each branch whose registers' mean arrival lies under the latest
   mean gets ``BUFx4`` delay buffers in front of its root pin (the clock
   gate's CLK, or the input of each highest buffer of the ungated branch),
-  in up to three rounds.
+  in up to three rounds. Each branch's count is chosen from its mean before
+  any change, with the delay that its own buffers gave once it has had
+  some (in run R10 lane 1's branch swung between one and no buffer and
+  ended 38 ps late; fixed for run R12).
+- Leaf split (``leaf_split.tcl``): a leaf of more than 20 registers is cut
+  into groups of at most 16 along the longer side of its registers'
+  bounding box, each group after the first with a copy of the leaf buffer
+  driven from the same net. In run R10, leaves of 27 to 51 registers, which
+  the sink balance had filled, drove 66 clock pins over the sign-off's
+  60 ps slew limit at TT.
 - Sink balance (``sink_balance.tcl``): a register clocked more than 20 ps
   from the mean (``ROYAN_SKEW_BAND``) moves to a leaf of the same clock gate
   within 40 um whose registers are clocked at least 5 ps nearer its target,
-  up to six added registers a leaf, in up to four passes. Registers on port
+  up to six added registers a leaf in each pass, in up to four passes, and
+  no leaf beyond 20 registers. Registers on port
   paths are held within 12 ps (``ROYAN_PORT_BAND``), since the port budgets
   count from the mean, and those that take an input port aim 10 ps before
   the mean (``ROYAN_INPUT_ADVANCE``): their setup has over 40 ps to spare,
@@ -223,8 +233,11 @@ After the tree (``flow/scripts/cts_post.tcl``), in this order:
   then falls under 25 ps (``ROYAN_VT_MARGIN``), or that drives a pin over
   its slew limit, changes back.
 - Setup and hold are then repaired with the built clocks at the SS and FF
-  corners, setup to a margin of 25 ps (``SETUP_SLACK_MARGIN``) and hold to
-  10 ps. The margin of 25 ps covers the 13.5 ps by which release 1.0's
+  corners, setup to a margin of 25 ps (``SETUP_SLACK_MARGIN``) and then hold
+  to 10 ps. For the hold repair alone the RVT delay cells HB1 to HB4, which
+  the platform's dont-use list bars with every ``*xp*`` cell, are free: the
+  input ports' paths need 40 to 90 ps at FF each, and with buffers only the
+  repair strung 1,451 cells in run R10 and 652 with the delay cells in R12. The margin of 25 ps covers the 13.5 ps by which release 1.0's
   setup fell from the global-route estimate to the extracted routes, and
   the ECO stage's 10 ps.
 
@@ -522,6 +535,13 @@ extracted wires, in a flow variant of its own (``make flow-eco``, script
   (over 60 ps) change back to their LVT twin; a recovered cell
   on a path that then falls under the setup margin, or that drives a pin
   over its slew limit, returns to SLVT.
+- Paths that hold by less than 3 ps at FF get slower cells: each cell that
+  drives the path, the launching register included, changes to its next
+  slower twin (SLVT to LVT, LVT to RVT) where its setup slack keeps over
+  60 ps, and a change that puts a path under the setup margin is undone.
+  The repairs before routing aim at 10 ps of hold, and in run R10 the
+  routes took 12 ps of it on one scan link, which sign-off failed by 2.1 ps
+  at FF (added for run R12; list in ``5_4_eco_hold.txt``).
 - Pins whose narrow side is an even multiple of the layer's minimum width
   are narrowed about their centre, where the router's via lands.
 - The stock finishing steps (fill, final report, GDS) then run in that

@@ -139,3 +139,19 @@ staging read +31.5, predictor +33.3, column transform +45.4, segment buffer
 write +71.0 ps. Release 1.0's worst path, the segment buffer's write
 address (R8: +10.7 ps after the ECO stage's swaps, -15.3 ps before), is no
 longer near critical.
+
+R11: the first two changes, to global route
+-------------------------------------------
+
+R11 took R10's synthesis and placement (same inputs) through the tree step
+and global route with two changes (commits ``97e5d74`` and ``30601cb``):
+the branch balance keeps each branch's measured step, and the tree step's
+hold repair runs after setup with the RVT delay cells HB1 to HB4 freed.
+Lane 1's branch then kept no delay buffer (437.8 ps against 478.7 in R10),
+and the hold repair inserted 664 buffers (R10: 1,451). At global route:
+setup +15.5 ps, 44 more hold buffers, 708 hold cells in all, SLVT 9.5%,
+register skew 56.0 ps at SS on the estimate (R10: 67.5 ps), with the
+ungated branch's registers spread from 439.4 to 495.4 ps. Its detailed
+route was stopped: the first attempt ran out of memory beside R10's
+sign-off, and R10's sign-off then showed the clock-slew failure, which
+R11's tree has too, so the leaf split went into run R12 instead.

@@ -229,6 +229,16 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 114,329
      - 14,666 (sign-off figure)
      - :doc:`r10_candidate`
+   * - R11
+     - R10's synthesis and placement, tree step and global route with the branch balance fixed and delay cells for hold (stopped before detailed routing)
+     - +15.5 (global route)
+     - 
+     - 
+     - 0
+     - not run
+     - 
+     - 
+     - :doc:`r10_candidate`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the

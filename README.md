@@ -22,11 +22,74 @@ stream (`m_axis_*`) leaves on the east edge, and `clk`, `rst_n` and the
 scan pins are on the south edge. The routed metal of the same run is in
 [doc/images/routed.png](doc/images/routed.png) (`make routed-picture`).
 
-## Status: signed off, release 1.0 at commit `02540fc`
+## Status: release 1.0 signed off at commit `02540fc`; release 1.1 in progress
 
 | version | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | `02540fc` | R8 | SIGNOFF PASS, 28 checks (29 with `--release`, record check 17 of 17) |
+| 1.1 | not released | R10 (`8480247`), R12 (main) | R10: SIGNOFF FAIL (hold, clock slew, port-skew goal); R12: running |
+
+### Release 1.1, in progress
+
+Release 1.1 takes back power and margin with the same function, ports,
+outline, RAMs, clock and limits as release 1.0. Main holds its RTL change
+(the segment buffer's write enable, address, row and half registered a
+cycle ahead, commit `b55685d`, since R8's worst path at SS was that write
+address), its flow (the tree with BUFx6f leaves and no dummy loads, branch
+and sink balance, leaf split, the RAMs on a clock branch of their own, Vt
+recovery after the tree, hold repair with delay cells, a hold fix in the
+ECO stage; [doc/floorplan.rst](doc/floorplan.rst), "Clocks" and "Timing
+ECO"), its targets as sign-off goals in
+[signoff/royan_crf.toml](signoff/royan_crf.toml) and as limits of the own
+checks, and the fixes of three findings of a review of 1.0 (below). Main's
+`make signoff` builds release 1.1's candidate; it is not signed off.
+
+| item | 1.0 (R8) | 1.1 target | R10 (`8480247`) | R12 (main) |
+|---|---|---|---|---|
+| setup at SS on the routed base, before the ECO stage | -15.3 ps | >= 0 ps (`make check-eco`) | +11.3 ps | running (global route +9.0 ps) |
+| cells the ECO stage swaps to SLVT | 507 | <= 100 (`make check-eco`) | 2 | running |
+| sign-off setup at SS (`setup_slack_ns`) | +10.7 ps | >= +10 ps (goal) | +11.3 ps | running |
+| SLVT share of cells | 24.0% | <= 10% (`make check-vt-mix`) | 9.0% | running |
+| standard-cell leakage at TT (`leakage_power_mw` - 1.03) | 0.35 mW | reported (goal `cell_leakage_mw`, recorded) | 0.179 mW | running |
+| `clock_power_mw` at TT | 7.57 mW | <= 6.4 mW (goal) | 5.63 mW | running |
+| standard-cell power at TT (`power_mw - macro_power_mw`) | 24.18 mW | <= 23.0 mW (goal `cell_power_mw`) | 21.38 mW | running |
+| register skew at SS | 76.1 ps | <= 50 ps, aim 40 (`make report-clock-tree`) | 59.3 ps | running (56.0 ps on the global-route estimate of R11, R12's tree without the leaf split) |
+| port register skew (`port_skew_ns`) | 43.0 ps | <= 25 ps (goal) | 30.4 ps (mode shift, all registers; mode func 21.0 ps) | running |
+| cells named hold in the final netlist | 1,760 | <= 1,000 (`make report-cell-census`) | 1,529 | running (695 after global route) |
+| hold at FF (sign-off) | +5.2 ps | >= 0 | -2.1 ps (one scan link) | running |
+| clock-pin slew at TT | within 60 ps | <= 60 ps | 83.8 ps on 66 pins | running |
+| function, latency, throughput | bit-exact, 57, 31.50 | unchanged | unchanged (bench 57 and 31.5) | unchanged RTL |
+
+Run R10 is a clean `make signoff THREADS=8` of commit `8480247`
+([run record R10](runs/r10_candidate.rst)). Its three sign-off failures
+each have a cause and a change on main: the branch balance left lane 1's
+branch 38 ps late, the sink balance filled four leaves to 27 to 51
+registers whose clock pins broke the slew limit, and routing took 12 ps of
+hold from a scan link that nothing after routing repaired. R12 is main's
+flow from the tree step on, on R10's synthesis and placement (whose inputs
+are unchanged); R11, its first two changes alone, reached global route
+with 708 hold cells and 56.0 ps of register skew on the estimate and was
+stopped for the leaf split (run record R9 holds the tree experiments and
+the first trial).
+
+`port_skew_ns` is the worst over both modes. With `scan_en` free in mode
+shift (finding a), every register is a port register there, so the figure
+became the distance of any register from the mean; in mode func the port
+registers were within 21.0 ps at SS in R10.
+
+Findings of the review of release 1.0, each fixed on main:
+
+- a. `scan_en` is timed: mode shift leaves it free with its 5 ns budget, so
+  its setup and hold to the 8,556 scan flops and the 11 clock-gate test
+  enables are timed at 10 ns (on R8's database: setup +2,105 ps at SS, hold
+  +22.8 ps at FF; in R10 the worst setup of mode shift is `scan_en` to the
+  dequantizer's clock gate, +1,468.7 ps at SS). See
+  doc/floorplan.rst, "Timing of `scan_en`".
+- b. The picture above is the signed-off layout with units coloured, RAMs
+  outlined and pin edges named (`make layout-picture`).
+- c. The table of releases above, and the run time as measured (below).
+
+### Release 1.0
 
 Release 1.0 stays buildable from a checkout of `02540fc` with that commit's
 own `make signoff`.
@@ -41,9 +104,14 @@ pass. `signoff run signoff/royan_crf.toml -D flow=build/flow -D
 variant=eco --release` on the same database then gave **SIGNOFF PASS with
 29 checks**, among them the record check, which compares its figures with
 [runs/signoff.csv](runs/signoff.csv), the record that R8's `make signoff`
-wrote with `--record` and that is committed. Nothing is pending. Release 1.0 is commit `02540fc`; later commits add documents, records
-and two reports (`make report-port-hold-grt`, `scripts/drc_windows.py`),
-and change no input of the flow or the sign-off.
+wrote with `--record` and that is committed; main's runs/signoff.csv is
+still R8's record until release 1.1 is recorded. Nothing was pending.
+Release 1.0 is commit `02540fc`; the commits after it up to `4e47989` add
+documents, records and two reports (`make report-port-hold-grt`,
+`scripts/drc_windows.py`) and change no input of the flow or the sign-off.
+Release 1.1's commits, from `7537c89` on, change the RTL, the flow, the
+constraints and the sign-off goals, so a checkout of `02540fc` is the way
+to rebuild release 1.0.
 
 On the 15-core machine that ran R8, the flow took about 1 h 40 min from
 start to GDS at 12 threads (the stages' own times add up to 99 minutes, of
@@ -65,8 +133,8 @@ Sign-off and the hand-off views keep the budget.
 every flow stage; its 54-row check of the views against the
 floorplan and the sign-off passes ([doc/integration.rst](doc/integration.rst)).
 
-Figures below are from R8 (commit `02540fc`) unless a row names another
-run; run records are in [runs/](runs/runs.rst), report excerpts in
+Figures below are release 1.0's, from R8 (commit `02540fc`), unless a row
+names another run; run records are in [runs/](runs/runs.rst), report excerpts in
 [runs/excerpts/](runs/excerpts), and [runs/signoff.csv](runs/signoff.csv)
 is R8's record. RTL freeze: commit `8583d40`; the outline is fixed at
 freeze: die 288.144 x 147.96 um, core 281.664 x 141.48 um (39,851 um2, 524
@@ -143,11 +211,12 @@ Other targets:
 | `make flow-place` | synthesis, floorplan and placement |
 | `make flow-place-report` | timing, utilization and the layout picture of the placed design |
 | `make flow-final` | the flow to GDS: clock tree, global and detailed route, the timing ECO (`make flow-eco`), fill, final reports |
-| `make signoff` | rebuilds to GDS, then runs the own checks and the full sign-off (`make signoff-checks` runs the checks alone) |
+| `make signoff` | rebuilds to GDS, then runs the own checks and the full sign-off (`make signoff-checks` runs the checks alone); an own check that misses and is listed in `tb/pending` as `own:CHECK` with its reason reads OPEN, and an unlisted miss fails (`make pending-judge-selftest`) |
 | `make handoff` | GDS, LEF, netlist, SPEF, SDCs and one timing model per corner in `build/handoff/` |
 | `make reset-x`, `make scan-sim` | four-state reset run, scan shift simulation (each has a `-selftest` target) |
-| `make check-vt-mix`, `make report-clock-tree`, `make report-lane-loops` | SLVT share, clock insertion and skew, lane loop paths on the final database (each has a `-selftest` target) |
-| `make report-path-groups`, `make report-ram-slacks`, `make report-cell-census` | worst path of each unit's group, each RAM's clock arrival and read, write and hold slack, cells by the step that added them and the cells on clock nets (reports on the final database, or `OWN_ODB`) |
+| `make check-vt-mix`, `make report-clock-tree`, `make report-lane-loops` | SLVT share (at most 10%), clock insertion and skew (register skew at SS at most 50 ps), lane loop paths on the final database (each has a `-selftest` target) |
+| `make check-eco` | the ECO stage's log and swap list: setup of the routed base before the stage at least 0 ps, at most 100 cells swapped to SLVT (has a `-selftest` target) |
+| `make report-path-groups`, `make report-ram-slacks`, `make report-cell-census` | worst path of each unit's group, each RAM's clock arrival and read, write and hold slack, cells by the step that added them and the cells on clock nets, with a verdict on the hold cells (at most 1,000) (reports on the final database, or `OWN_ODB`) |
 | `make report-port-hold-grt` | hold of the port paths at FF and SS on the global-routed database (`GRT_ODB`), with the budgets' reference register chosen as the sign-off chooses it, to judge a run before detailed routing (has a `-selftest` target) |
 
 ## Tools
