@@ -154,4 +154,5 @@ register skew 56.0 ps at SS on the estimate (R10: 67.5 ps), with the
 ungated branch's registers spread from 439.4 to 495.4 ps. Its detailed
 route was stopped: the first attempt ran out of memory beside R10's
 sign-off, and R10's sign-off then showed the clock-slew failure, which
-R11's tree has too, so the leaf split went into run R12 instead.
+R11's tree would share, since its sink balance was R10's, so the leaf split
+went into run R12 instead.
