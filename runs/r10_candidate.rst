@@ -85,7 +85,7 @@ Excerpts: ``runs/excerpts/r10_summary.txt``, ``r10_paths_func.rpt``,
   is the worst over both modes. In mode func the port registers lie within
   21.0 ps of the mean at SS (18.6 at TT, 17.6 at FF; the sign-off's item
   text, ``u_input/beat_data[115]``). In mode shift ``scan_en`` is free
-  (finding a of the review), so every register is a port register there,
+  (finding a on release 1.0), so every register is a port register there,
   and the figure is the whole register population's distance from the mean:
   ``u_raster/in_time[1]`` 30.4 ps early at SS.
 

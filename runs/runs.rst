@@ -239,6 +239,16 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 
      - 
      - :doc:`r10_candidate`
+   * - R12
+     - main's flow (``9c8a335``) from the tree step on R10's synthesis and placement: leaf split, fixed branch balance, delay cells for hold, ECO hold fix; GDS, full sign-off: FAIL on clock-pin slew at TT (14 pins, up to 64.4 ps) and the port-skew goal (31.1 ps); OPEN with tb/pending
+     - +12.4 (sign-off; routed base -3.0)
+     - 0
+     - +4.1 at FF
+     - 0
+     - router 0; sign-off routing 0; deck 0 (87 of 435 windows)
+     - 113,538
+     - 14,628 (sign-off figure)
+     - :doc:`r12_candidate`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the

@@ -22,14 +22,14 @@ stream (`m_axis_*`) leaves on the east edge, and `clk`, `rst_n` and the
 scan pins are on the south edge. The routed metal of the same run is in
 [doc/images/routed.png](doc/images/routed.png) (`make routed-picture`).
 
-## Status: release 1.0 signed off at commit `02540fc`; release 1.1 in progress
+## Status: release 1.0 signed off at commit `02540fc`; release 1.1 not signed off
 
 | version | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | `02540fc` | R8 | SIGNOFF PASS, 28 checks (29 with `--release`, record check 17 of 17) |
-| 1.1 | not released | R10 (`8480247`), R12 (main) | R10: SIGNOFF FAIL (hold, clock slew, port-skew goal); R12: running |
+| 1.1 | not released | R10 (`8480247`), R12 (main's flow) | R10: SIGNOFF FAIL (hold, clock slew, port-skew goal); R12: SIGNOFF FAIL (clock slew at TT by 4.4 ps, port-skew goal 31.1 ps), judged OPEN with the rows of `tb/pending` |
 
-### Release 1.1, in progress
+### Release 1.1, not signed off
 
 Release 1.1 takes back power and margin with the same function, ports,
 outline, RAMs, clock and limits as release 1.0. Main holds its RTL change
@@ -41,24 +41,29 @@ recovery after the tree, hold repair with delay cells, a hold fix in the
 ECO stage; [doc/floorplan.rst](doc/floorplan.rst), "Clocks" and "Timing
 ECO"), its targets as sign-off goals in
 [signoff/royan_crf.toml](signoff/royan_crf.toml) and as limits of the own
-checks, and the fixes of three findings of a review of 1.0 (below). Main's
-`make signoff` builds release 1.1's candidate; it is not signed off.
+checks, and the fixes of three findings on release 1.0 (below). Main's
+`make signoff` builds release 1.1's candidate. Its best run, R12, meets the
+power, Vt, hold-cell and sign-off setup and hold targets, but misses the
+sign-off's clock-pin slew limit at TT by 4.4 ps on 14 pins and four
+targets of 1.1 (routed base setup, register skew, port skew, the slew); so
+release 1.1 is not signed off and no 1.1 release is tagged.
 
 | item | 1.0 (R8) | 1.1 target | R10 (`8480247`) | R12 (main) |
 |---|---|---|---|---|
-| setup at SS on the routed base, before the ECO stage | -15.3 ps | >= 0 ps (`make check-eco`) | +11.3 ps | running (global route +9.0 ps) |
-| cells the ECO stage swaps to SLVT | 507 | <= 100 (`make check-eco`) | 2 | running |
-| sign-off setup at SS (`setup_slack_ns`) | +10.7 ps | >= +10 ps (goal) | +11.3 ps | running |
-| SLVT share of cells | 24.0% | <= 10% (`make check-vt-mix`) | 9.0% | running |
-| standard-cell leakage at TT (`leakage_power_mw` - 1.03) | 0.35 mW | reported (goal `cell_leakage_mw`, recorded) | 0.179 mW | running |
-| `clock_power_mw` at TT | 7.57 mW | <= 6.4 mW (goal) | 5.63 mW | running |
-| standard-cell power at TT (`power_mw - macro_power_mw`) | 24.18 mW | <= 23.0 mW (goal `cell_power_mw`) | 21.38 mW | running |
-| register skew at SS | 76.1 ps | <= 50 ps, aim 40 (`make report-clock-tree`) | 59.3 ps | running (56.0 ps on the global-route estimate of R11, R12's tree without the leaf split) |
-| port register skew (`port_skew_ns`) | 43.0 ps | <= 25 ps (goal) | 30.4 ps (mode shift, all registers; mode func 21.0 ps) | running |
-| cells named hold in the final netlist | 1,760 | <= 1,000 (`make report-cell-census`) | 1,529 | running (695 after global route) |
-| hold at FF (sign-off) | +5.2 ps | >= 0 | -2.1 ps (one scan link) | running |
-| clock-pin slew at TT | within 60 ps | <= 60 ps | 83.8 ps on 66 pins | running |
-| function, latency, throughput | bit-exact, 57, 31.50 | unchanged | unchanged (bench 57 and 31.5) | unchanged RTL |
+| setup at SS on the routed base, before the ECO stage | -15.3 ps | >= 0 ps (`make check-eco`) | +11.3 ps | **-3.0 ps** (missed; listed) |
+| cells the ECO stage swaps to SLVT | 507 | <= 100 (`make check-eco`) | 2 | 15 |
+| sign-off setup at SS (`setup_slack_ns`) | +10.7 ps | >= +10 ps (goal) | +11.3 ps | +12.4 ps |
+| SLVT share of cells | 24.0% | <= 10% (`make check-vt-mix`) | 9.0% | 8.9% |
+| standard-cell leakage at TT (`leakage_power_mw` - 1.03) | 0.35 mW | reported (`cell_leakage_mw`, recorded) | 0.179 mW | 0.176 mW |
+| `clock_power_mw` at TT | 7.57 mW | <= 6.4 mW (goal) | 5.63 mW | 5.61 mW |
+| standard-cell power at TT (`power_mw - macro_power_mw`) | 24.18 mW | <= 23.0 mW (goal `cell_power_mw`) | 21.38 mW | 21.29 mW |
+| register skew at SS | 76.1 ps | <= 50 ps, aim 40 (`make report-clock-tree`) | 59.3 ps | **59.5 ps** (missed; listed) |
+| port register skew (`port_skew_ns`) | 43.0 ps | <= 25 ps (goal) | 30.4 ps (func 21.0) | **31.1 ps** (func 30.3; missed; listed) |
+| cells named hold in the final netlist | 1,760 | <= 1,000 (`make report-cell-census`) | 1,529 | 695 |
+| hold (sign-off) | +5.2 ps at FF | >= 0 | -2.1 ps at FF | +4.1 ps at FF |
+| clock-pin slew at TT (sign-off) | within 60 ps | <= 60 ps | 83.8 ps on 66 pins | **64.4 ps on 14 pins** (missed; listed) |
+| function, latency, throughput | bit-exact, 57, 31.50 | unchanged | bench 57 and 31.5, mutants 29 of 30 | the same RTL as R10; sign-off bench passes |
+| verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (slack, clocks, goals) | SIGNOFF FAIL (clocks, goals); OPEN with `tb/pending` (see below) |
 
 Run R10 is a clean `make signoff THREADS=8` of commit `8480247`
 ([run record R10](runs/r10_candidate.rst)). Its three sign-off failures
@@ -72,12 +77,46 @@ with 708 hold cells and 56.0 ps of register skew on the estimate and was
 stopped for the leaf split (run record R9 holds the tree experiments and
 the first trial).
 
-`port_skew_ns` is the worst over both modes. With `scan_en` free in mode
-shift (finding a), every register is a port register there, so the figure
-became the distance of any register from the mean; in mode func the port
-registers were within 21.0 ps at SS in R10.
+R12 ([run record R12](runs/r12_candidate.rst)) fixed R10's hold miss (the
+ECO stage's hold fix), cut the hold cells to 695 (delay cells in the hold
+repair) and the slew misses from 66 pins to 14 (leaf split), and kept the
+power and setup targets. What it misses, with the cause read from its
+reports:
 
-Findings of the review of release 1.0, each fixed on main:
+- Clock-pin slew at TT, 64.4 ps on 14 pins against 60: lane 1's clock gate
+  hangs on a long leaf wire (71 ps at its CLK pin) and its leaves pass the
+  slow edge on. An SLVT twin of those leaf drivers, which keeps every wire,
+  gives 62.0 ps in an own timing session, so the fix is a tree change (a
+  buffer beside the gate), which needs a new run from the tree step.
+- Register skew 59.5 ps at SS and port skew 31.1 ps: the branch balance
+  moves a branch by whole delay buffers of 28 to 38 ps, so lane 1's branch
+  ended 38 ps late with one (R10) and about 30 ps early without (R12). A
+  finer step (a smaller delay cell, or sinks moved between branches) is the
+  next change. The register-skew target has now been missed by five
+  attempts (1.0's R5 and R6, R8, R10, R12; best 59.3 ps in R10).
+- Routed base setup -3.0 ps before the ECO stage (R10: +11.3 ps): global
+  route ended at +9.0 ps on the predictor's paths, under the +15 ps that a
+  route should start from; the ECO stage needed 15 swaps.
+
+`tb/pending` lists these five items with their figures and causes, so
+that `make signoff-checks` reads them as OPEN instead of failing; a
+failing check that is not listed, or a listed one that passes, fails.
+`port_skew_ns` is the worst over both modes: with `scan_en` free in mode
+shift (finding a), every register is a port register there. In mode func
+alone the port registers were within 21.0 ps of the mean at SS in R10 and
+30.3 ps in R12.
+
+On the 15-core machine that ran it, R10 took 2 h 2 min from a clean
+checkout to GDS at 8 threads, beside CI and another run's tree step and
+global route (detailed routing 68 minutes, peak 35.1 GB), and the own
+checks and the sign-off 33 minutes more; the time varies with the machine
+and its load. Two detailed routes of 35 GB each do not fit in its 48 GB
+together.
+
+Main's runs/signoff.csv is still release 1.0's record (R8); R12's
+`--record` output is not committed, since R12 is not a release.
+
+Findings on release 1.0, each fixed on main:
 
 - a. `scan_en` is timed: mode shift leaves it free with its 5 ns budget, so
   its setup and hold to the 8,556 scan flops and the 11 clock-gate test
