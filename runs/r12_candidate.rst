@@ -85,3 +85,14 @@ hold cells), ``report-lane-loops``, ``check-floorplan``, ``reset-x`` and
 ``scan-sim`` PASS; ``report-clock-tree`` FAIL (register skew 59.5 ps at SS,
 41.8 ps at FF; lane 1's registers from 385.5 ps, the ungated branch's to
 445.0 ps), ``check-eco`` FAIL (routed base -3.0 ps, 15 swaps).
+
+Judged with the pending rows
+----------------------------
+
+With ``tb/pending`` as committed, ``make signoff-checks THREADS=8`` on the
+same database ended in **SIGNOFF OPEN for royan_crf: 26 checks pass; open:
+clocks, goals** (not signed off). The own checks passed or read OPEN
+(``report-clock-tree``, ``check-eco``), and the make target ended without
+error. Its record check passed 19 of 19 items against the record that the
+first run wrote in that checkout, which is not committed (main keeps
+release 1.0's).

@@ -98,9 +98,11 @@ reports:
   route ended at +9.0 ps on the predictor's paths, under the +15 ps that a
   route should start from; the ECO stage needed 15 swaps.
 
-`tb/pending` lists these five items with their figures and causes, so
-that `make signoff-checks` reads them as OPEN instead of failing; a
-failing check that is not listed, or a listed one that passes, fails.
+`tb/pending` lists these five items with their figures and causes. With
+it, `make signoff-checks` on R12's database ended in **SIGNOFF OPEN: 26
+checks pass, clocks and goals open** (not signed off), and every own check
+passes or reads OPEN (`report-clock-tree`, `check-eco`); a failing check
+that is not listed, or a listed one that passes, fails.
 `port_skew_ns` is the worst over both modes: with `scan_en` free in mode
 shift (finding a), every register is a port register there. In mode func
 alone the port registers were within 21.0 ps of the mean at SS in R10 and
