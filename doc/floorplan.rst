@@ -189,30 +189,63 @@ After the tree (``flow/scripts/cts_post.tcl``), in this order:
 
 - Each register on a net that also drives tree buffers moves to the nearest
   leaf net below the same clock gate.
+- The steps below judge clock arrivals on the placement estimate with M7's
+  resistance and capacitance for clock wires (the tree builder itself keeps
+  M5's). On run R12's routed database at SS, branch means estimated so came
+  within 6 ps of the sign-off's for eleven of the twelve branches (the
+  ungated one 9.7 ps late) and the means of the ungated branch's groups of
+  leaves within 3.5 ps, where M5's estimate read lane 1's branch 12 ps late:
+  its gate hung on a 155 um wire, and long clock wires route on M6 and M7.
 - Branch balance (``domain_balance.tcl``): the builder balances the branches
   under the 11 clock gates against the ungated branch a whole buffer at a
-  time. Each branch whose registers' mean arrival lies under the latest
-  mean gets ``BUFx4`` delay buffers in front of its root pin (the clock
-  gate's CLK, or the input of each highest buffer of the ungated branch),
-  in up to three rounds. Each branch's count is chosen from its mean before
-  any change, with the delay that its own buffers gave once it has had
-  some (in run R10 lane 1's branch swung between one and no buffer and
-  ended 38 ps late; fixed for run R12).
-- Leaf split (``leaf_split.tcl``): a leaf of more than 20 registers is cut
+  time. Every branch may get a chain of LVT buffers in front of its root
+  pin (the clock gate's CLK, or the input of the ungated branch's highest
+  buffer): none, one of six sizes (``BUFx6f``, ``BUFx12f``, ``BUFx3``,
+  ``BUFx2``, ``BUFx12``, ``BUFx4``, which add about 14 to 41 ps, 2 to 5 ps
+  apart) or three chains of two. Each branch's mean is measured with each
+  chain, one branch at a time, with the parasitics of the changed nets
+  alone and an incremental timing update (2 to 6 s a trial, against 25 s
+  for a full update, with the same result on R12's tree). The target is
+  the mean at which the largest distance of any branch's best chain is
+  least, with 0.2 ps counted for each buffer. A clock gate whose CLK net
+  spreads over more than 25 um always gets a buffer beside it: in run R12
+  lane 1's gate hung on a 155 um leaf wire with 74 ps of slew at its CLK
+  at TT, against the sign-off's 60 ps.
+- Leaf split (``leaf_split.tcl``): a leaf of more than 16 registers is cut
   into groups of at most 16 along the longer side of its registers'
   bounding box, each group after the first with a copy of the leaf buffer
-  driven from the same net. In run R10, leaves of 27 to 51 registers, which
-  the sink balance had filled, drove 66 clock pins over the sign-off's
-  60 ps slew limit at TT.
+  driven from the same net. In run R10 leaves of 27 to 51 registers drove
+  66 clock pins over the sign-off's 60 ps slew limit at TT, and in R12 a
+  leaf of 20 reached 60.0 ps (each register adds about 1 ps).
+- Branch split (``leaf_split.tcl``): a tree buffer (``clkbuf_*``) that
+  drives more than 8 tree buffers and nothing else, and that a buffer
+  drives, is split the same way into groups of at most 8. In run R12 the
+  ungated branch's buffers with 8 to 20 leaf buffers passed input slews of
+  37 to 88 ps at SS to their leaves, and their groups came 25 to 45 ps
+  after those of buffers with 1 to 5. Under a clock gate the copies would
+  load the gate's weak output: in the first trial of run R13 that made the
+  scale branch 25 ps late.
+- Group balance (``group_balance.tcl``): a group is the leaves that one
+  buffer drives. Each group may get a chain, from the same list, in front of
+  the buffer that drives it. The chains' delays are measured on the four
+  groups nearest the median size and taken as the same for all; the target
+  is chosen as for the branches, with 0.02 ps counted for each buffer, and
+  up to three more rounds give each group that is more than 4 ps from the
+  target the chain whose measured delay comes nearest to what it still
+  needs (chains put in together read a few picoseconds earlier than each
+  alone). In run R12 the ungated branch's groups had mean arrivals from 389
+  to 435 ps at SS.
 - Sink balance (``sink_balance.tcl``): a register clocked more than 20 ps
   from the mean (``ROYAN_SKEW_BAND``) moves to a leaf of the same clock gate
   within 40 um whose registers are clocked at least 5 ps nearer its target,
   up to six added registers a leaf in each pass, in up to four passes, and
-  no leaf beyond 20 registers. Registers on port
+  no leaf beyond 16 registers. Registers on port
   paths are held within 12 ps (``ROYAN_PORT_BAND``), since the port budgets
   count from the mean, and those that take an input port aim 10 ps before
   the mean (``ROYAN_INPUT_ADVANCE``): their setup has over 40 ps to spare,
   and each picosecond earlier is one less of hold delay on the input path.
+  A tree buffer left with nothing to drive is then removed: in run R12, 61
+  leaf buffers without a register still switched.
 - RAM branch (``ram_clock.tcl``): the RAMs are clocked from a branch of
   their own that starts at the ``clk`` port and shares no net with the
   register tree. A trunk of ``BUFx12`` runs from the port to a hub in the

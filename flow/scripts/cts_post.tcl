@@ -1,5 +1,13 @@
 set block [ord::get_db_block]
-set_wire_rc -clock -layer M5
+# CLOCK WIRE MODEL AFTER THE TREE
+# The steps below balance branches and sinks on estimated clock arrivals.
+# On run R12's routed database at SS, branch means estimated with M7's
+# resistance and capacitance came within 6 ps of sign-off's for eleven of
+# the twelve branches (the ungated one 9.7 ps late), against 12 ps off for
+# lane 1's branch, whose gate hung on a 155 um wire, with M5's; the
+# long clock wires are routed on M6 and M7. The tree builder itself keeps
+# the M5 estimate of the pre-tree step.
+set_wire_rc -clock -layer M7
 set_propagated_clock [all_clocks]
 
 proc driver_of {net} {
@@ -141,6 +149,7 @@ proc is_register {iterm} {
 
 source [file join [file dirname [info script]] domain_balance.tcl]
 source [file join [file dirname [info script]] leaf_split.tcl]
+source [file join [file dirname [info script]] group_balance.tcl]
 source [file join [file dirname [info script]] sink_balance.tcl]
 source [file join [file dirname [info script]] ram_clock.tcl]
 

@@ -1,32 +1,23 @@
 # DOMAIN BALANCE
 # The tree builder balances the branches under the clock gates against the
 # ungated one a whole buffer at a time, and their mean arrivals end up to
-# 30 ps apart. Each branch whose registers are clocked early on average
-# gets delay buffers in front of its root pin (a clock gate's CLK, or the
-# input of the ungated branch's first buffer), so that every mean comes
-# within a few picoseconds of the latest one.
+# 30 ps apart. Each branch gets a chain of delay buffers in front of its
+# root pin (a clock gate's CLK, or the input of each of the ungated
+# branch's first buffers), chosen from a few chains of LVT buffers whose
+# delays differ by 2 to 5 ps (one buffer adds 25 to 41 ps, by its size), so
+# that every mean comes within a few picoseconds of one target.
+# A clock gate whose CLK hangs on a net of more than 25 um of spread always gets at least one buffer beside it: in run R12 lane 1's gate
+# sat at the end of a 155 um leaf wire, with 74 ps of slew at its CLK at TT
+# against the sign-off's 60, and its branch read 11 ps later in the flow's
+# estimate than in sign-off.
 set block [ord::get_db_block]
-set ::domain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-
-proc domain_means {} {
-  set sums [dict create]
-  foreach net [lrange [clock_network] 1 end] {
-    set domain ""
-    foreach iterm [$net getITerms] {
-      if {![is_register $iterm]} continue
-      if {$domain eq ""} {
-        set domain [clock_domain $net]
-      }
-      set arrival [clock_arrival [$iterm getInst]]
-      if {$arrival eq ""} continue
-      dict lappend sums $domain $arrival
-    }
-  }
-  set means [dict create]
-  dict for {domain arrivals} $sums {
-    dict set means $domain [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  }
-  return $means
+set ::gate_feed_um 25.0
+set ::domain_chains {
+  {}
+  {BUFx6f_ASAP7_75t_L} {BUFx12f_ASAP7_75t_L} {BUFx3_ASAP7_75t_L}
+  {BUFx2_ASAP7_75t_L} {BUFx12_ASAP7_75t_L} {BUFx4_ASAP7_75t_L}
+  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+  {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 }
 
 # What a tree net reaches through buffers alone: registers, and whether a
@@ -86,14 +77,23 @@ proc domain_roots {domain} {
   return $roots
 }
 
-proc insert_delay {iterm count index} {
+# A chain of buffers named PREFIX_INDEX_STEP goes in front of a root pin,
+# beside its cell; remove_chain takes away the buffers of that prefix that
+# lie right in front of the pin.
+proc insert_chain {iterm masters prefix index} {
   set block [ord::get_db_block]
   set net [$iterm getNet]
   lassign [[$iterm getInst] getLocation] x y
   $iterm disconnect
-  for {set step 1} {$step <= $count} {incr step} {
-    set buffer [odb::dbInst_create $block $::domain_master "clkdelay_${index}_$step"]
-    set out [odb::dbNet_create $block "clkdelay_${index}_net_$step"]
+  set step 0
+  foreach master_name $masters {
+    incr step
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "no master $master_name"
+    }
+    set buffer [odb::dbInst_create $block $master "${prefix}_${index}_$step"]
+    set out [odb::dbNet_create $block "${prefix}_${index}_net_$step"]
     $out setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out
@@ -104,81 +104,179 @@ proc insert_delay {iterm count index} {
   $iterm connect $net
 }
 
-# Every branch aims at the latest mean before any change, with the number
-# of delay buffers that brings its mean before any change nearest to it.
-# The first round assumes 28 ps a buffer; once a branch has had buffers,
-# the delay that they gave it is kept as its step, also after they are
-# removed again, so that a branch does not swing between two counts (in
-# run R10 lane 1 got one buffer, lost it and got it again, and ended 38 ps
-# late).
-proc remove_delay {iterm} {
-  set net [$iterm getNet]
-  set driver [[driver_of $net] getInst]
-  if {![string match clkdelay_* [$driver getName]]} {
-    return 0
+proc remove_chain {iterm prefix} {
+  while 1 {
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match ${prefix}_* [[$driver getInst] getName]]} {
+      return
+    }
+    set driver [$driver getInst]
+    set input [[$driver findITerm A] getNet]
+    $iterm disconnect
+    foreach pin [$driver getITerms] {
+      $pin disconnect
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $iterm connect $input
   }
-  set input [[$driver findITerm A] getNet]
-  $iterm disconnect
-  foreach pin [$driver getITerms] {
-    $pin disconnect
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Parasitics of the nets from a root pin up through its chain, and the
+# timer brought up to date incrementally. On R12's tree database this gave
+# the same branch mean as a full estimate and timing update, in 2 s
+# against 25.
+proc refresh_root {iterm prefix} {
+  while 1 {
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins [pin_name $iterm]]]
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL" || ![string match ${prefix}_* [[$driver getInst] getName]]} {
+      return
+    }
+    set iterm [[$driver getInst] findITerm A]
   }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  $iterm connect $input
-  return 1
+}
+
+proc set_chain {roots masters prefix} {
+  foreach root $roots {
+    remove_chain $root $prefix
+    if {[llength $masters]} {
+      insert_chain $root $masters $prefix $::delay_index
+      incr ::delay_index
+    }
+    refresh_root $root $prefix
+  }
+  sta::find_timing_cmd 0
+}
+
+proc registers_mean {registers} {
+  set sum 0.0
+  set count 0
+  foreach inst $registers {
+    set arrival [clock_arrival $inst]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no clock arrival at [llength $registers] registers"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Spread of a net's pins, in um
+proc net_spread {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# The chain of a dict of options {mean chain} that comes nearest to a
+# target; among those within 0.5 ps, the shortest.
+proc best_option {options target} {
+  set best {}
+  foreach option $options {
+    lassign $option mean chain
+    set error [expr {abs($mean - $target)}]
+    if {![llength $best] || $error < [lindex $best 0] - 0.5
+        || ($error < [lindex $best 0] + 0.5 && [llength $chain] < [llength [lindex $best 2]])} {
+      set best [list $error $mean $chain]
+    }
+  }
+  return $best
+}
+
+# The target at which the largest distance of any branch's best chain is
+# least, with COST ps a buffer added to it
+proc best_target {all_options weights cost_per_buffer} {
+  set best_target ""
+  set best_cost ""
+  dict for {name options} $all_options {
+    foreach option $options {
+      set target [lindex $option 0]
+      set worst 0.0
+      set buffers 0
+      dict for {other other_options} $all_options {
+        lassign [best_option $other_options $target] error mean chain
+        set worst [expr {max($worst, $error)}]
+        incr buffers [expr {[llength $chain] * [dict get $weights $other]}]
+      }
+      set cost [expr {$worst + $cost_per_buffer * $buffers}]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set best_target $target
+      }
+    }
+  }
+  return $best_target
 }
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 set ::delay_index 0
-set added [dict create]
-set steps [dict create]
-set before [domain_means]
-set means $before
-set latest [tcl::mathfunc::max {*}[dict values $before]]
-set roots [dict create]
-dict for {domain mean} $before {
-  dict set roots $domain [domain_roots $domain]
-}
-for {set round 1} {$round <= 3} {incr round} {
-  set changed 0
-  dict for {domain mean} $means {
-    set count 0
-    if {[dict exists $added $domain]} {
-      set count [dict get $added $domain]
+set ::domain_registers [dict create]
+foreach net [lrange [clock_network] 1 end] {
+  set domain ""
+  foreach iterm [$net getITerms] {
+    if {![is_register $iterm]} continue
+    if {$domain eq ""} {
+      set domain [clock_domain $net]
     }
-    if {$count > 0} {
-      set measured [expr {($mean - [dict get $before $domain]) / $count}]
-      if {$measured > 5.0} {
-        dict set steps $domain $measured
-      }
-    }
-    set step [expr {[dict exists $steps $domain] ? [dict get $steps $domain] : 28.0}]
-    set wanted [expr {max(0, int(round(($latest - [dict get $before $domain]) / $step)))}]
-    if {$wanted > $count} {
-      foreach root [dict get $roots $domain] {
-        insert_delay $root [expr {$wanted - $count}] $::delay_index
-        incr ::delay_index
-      }
-    } elseif {$wanted < $count} {
-      foreach root [dict get $roots $domain] {
-        for {set index $wanted} {$index < $count} {incr index} {
-          remove_delay $root
-        }
-      }
-    }
-    if {$wanted != $count} {
-      dict set added $domain $wanted
-      incr changed
-    }
+    dict lappend ::domain_registers $domain [$iterm getInst]
   }
-  if {!$changed} break
-  global_connect
-  estimate_parasitics -placement
-  report_worst_slack -max -digits 1
-  set means [domain_means]
 }
-dict for {domain mean} $means {
-  puts [format "Clock domain %s: mean %.1f ps, %.1f ps before, %d delay buffers" $domain $mean \
-    [dict get $before $domain] [expr {[dict exists $added $domain] ? [dict get $added $domain] : 0}]]
+set ::domain_roots [dict create]
+set feed [dict create]
+set weights [dict create]
+dict for {domain registers} $::domain_registers {
+  dict set ::domain_roots $domain [domain_roots $domain]
+  dict set weights $domain [llength [dict get $::domain_roots $domain]]
+  set spread 0.0
+  if {$domain ne "port"} {
+    set spread [net_spread [[lindex [dict get $::domain_roots $domain] 0] getNet]]
+  }
+  dict set feed $domain [expr {$spread > $::gate_feed_um}]
+  if {[dict get $feed $domain]} {
+    puts [format "Clock gate %s: CLK net spreads %.1f um, a buffer beside it" $domain $spread]
+  }
+}
+
+# Each branch's mean with each chain, measured one branch at a time
+set options [dict create]
+dict for {domain registers} $::domain_registers {
+  set roots [dict get $::domain_roots $domain]
+  foreach chain $::domain_chains {
+    if {![llength $chain] && [dict get $feed $domain]} continue
+    set_chain $roots $chain clkdelay
+    dict lappend options $domain [list [registers_mean $registers] $chain]
+  }
+  set_chain $roots {} clkdelay
+  puts "Clock domain $domain: [join [lmap option [dict get $options $domain] {format %.1f [lindex $option 0]}] { }]"
+}
+
+set target [best_target $options $weights 0.2]
+puts [format "Branch target %.1f ps" $target]
+dict for {domain domain_options} $options {
+  lassign [best_option $domain_options $target] error mean chain
+  set_chain [dict get $::domain_roots $domain] $chain clkdelay
+}
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+dict for {domain domain_options} $options {
+  lassign [best_option $domain_options $target] error mean chain
+  puts [format "Clock domain %s: mean %.1f ps (%.1f alone), target %.1f, chain {%s}" $domain \
+    [registers_mean [dict get $::domain_registers $domain]] $mean $target $chain]
 }

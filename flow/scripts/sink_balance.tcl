@@ -144,3 +144,43 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   estimate_parasitics -placement
   report_worst_slack -max -digits 1
 }
+
+# EMPTY LEAVES
+# Registers that moved away can leave a leaf buffer with no sink (61 of them
+# in run R12, each still switching). Such buffers go, and so does a tree
+# buffer that is left with nothing to drive.
+proc remove_empty_tree_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach net [lrange [clock_network] 1 end] {
+      set sinks 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr sinks
+        }
+      }
+      if {$sinks || [llength [$net getBTerms]]} continue
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      foreach pin [$inst getITerms] {
+        $pin disconnect
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set changed 1
+    }
+  }
+  return $removed
+}
+set removed [remove_empty_tree_buffers]
+puts "Removed $removed clock buffers without sinks"
+if {$removed} {
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+}
