@@ -45,7 +45,7 @@ STAGES = [
     ("route", [],
      ["results/*/*/base/5_2_*", "results/*/*/base/5_3_*", "results/*/*/base/5_route.*",
       "logs/*/*/base/5_2_*", "logs/*/*/base/5_3_*", "reports/*/*/base/5_route*"]),
-    ("eco", ["flow/scripts/eco_extract.tcl", "flow/scripts/eco.tcl"],
+    ("eco", ["flow/scripts/eco_extract.tcl", "flow/scripts/eco.tcl", "flow/scripts/eco_slew.tcl"],
      ["results/*/*/eco/5_*", "logs/*/*/eco/5_*"]),
     ("final", [],
      ["results/*/*/eco/6_*", "logs/*/*/eco/6_*", "reports/*/*/eco/*"]),
@@ -63,13 +63,20 @@ def tool_versions():
 def digests(settings):
     design = json.loads((ROOT / "design.json").read_text())
     common = ["design.json"] + design["files"]
+    # A setting of the ECO stage (ECO_*) keys that stage and those after
+    # it, not the stages before it.
+    eco = [line for line in settings if line.startswith("ECO_")]
+    early = [line for line in settings if not line.startswith("ECO_")]
     digest = hashlib.sha256()
-    for line in tool_versions() + [os.environ.get("FLOW_HOME", "")] + settings:
+    for line in tool_versions() + [os.environ.get("FLOW_HOME", "")] + early:
         digest.update(line.encode() + b"\n")
     result = {}
     for index, (stage, files, _) in enumerate(STAGES):
         for name in (common if index == 0 else []) + files:
             digest.update(name.encode() + b"\n" + (ROOT / name).read_bytes())
+        if stage == "eco":
+            for line in eco:
+                digest.update(line.encode() + b"\n")
         result[stage] = digest.hexdigest()
     return result
 
