@@ -23,8 +23,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Each stage is keyed instead by the content of what it reads: before a
 # stage runs, unchanged stages are kept and dated in order, and the first
 # changed stage and all after it are cleared.
-ECO_KNOBS = ECO_SETUP_MARGIN=10 ECO_HOLD_FLOOR=1 ECO_SLVT_TARGET=9 ECO_RECOVER_MARGIN=60 \
-  ECO_SLEW_FLOOR=92 ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
+ECO_KNOBS = ECO_SETUP_MARGIN=10 ECO_HOLD_FLOOR=1 ECO_SLVT_TARGET=9 ECO_RECOVER_MARGIN=60 ECO_SLEW_FLOOR=92
 FLOW_STAGES = $(PYTHON) scripts/flow_stages.py --work $(FLOW_WORK) \
   --setting "DONT_USE_CELLS=$(FLOW_DONT_USE)" --setting "$(ECO_KNOBS)"
 
@@ -78,15 +77,13 @@ flow-eco: flow-route
 eco-stage:
 	mkdir -p $(FLOW_FINAL)
 	rm -f $(FLOW_FINAL)/5_route.odb $(FLOW_FINAL)/5_4_eco.spef $(FLOW_FINAL)/5_4_eco_swaps.txt \
-	  $(FLOW_FINAL)/5_4_eco_recovered.txt $(FLOW_FINAL)/6_*
+	  $(FLOW_FINAL)/5_4_eco_recovered.txt $(FLOW_FINAL)/5_4_eco_loads.txt $(FLOW_FINAL)/6_*
 	ln -sfn ../base/5_route.odb $(FLOW_FINAL)/5_route_base.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_FINAL)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ECO_KNOBS) $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ECO_KNOBS) $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew
 	test -s $(FLOW_FINAL)/5_route.odb
 
 flow-final: flow-eco

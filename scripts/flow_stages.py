@@ -45,7 +45,7 @@ STAGES = [
     ("route", [],
      ["results/*/*/base/5_2_*", "results/*/*/base/5_3_*", "results/*/*/base/5_route.*",
       "logs/*/*/base/5_2_*", "logs/*/*/base/5_3_*", "reports/*/*/base/5_route*"]),
-    ("eco", ["flow/scripts/eco_extract.tcl", "flow/scripts/eco.tcl", "flow/scripts/eco_slew.tcl"],
+    ("eco", ["flow/scripts/eco_extract.tcl", "flow/scripts/eco.tcl"],
      ["results/*/*/eco/5_*", "logs/*/*/eco/5_*"]),
     ("final", [],
      ["results/*/*/eco/6_*", "logs/*/*/eco/6_*", "reports/*/*/eco/*"]),

@@ -75,6 +75,17 @@ proc swappable {inst} {
   return 1
 }
 
+proc inst_setup_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
 set ::original [dict create]
 proc swap_to {inst master} {
   set name [$inst getName]
@@ -157,6 +168,51 @@ foreach line [split $text \n] {
 }
 puts "ECO slew: $slew_swaps drivers to SLVT"
 
+# SLEW BY LOAD CAPACITANCE
+# Where a long wire, not the driver, makes the slew, an SLVT driver does
+# not help. In run R13 one placement buffer's net (43 pins, 143 um of wire)
+# gave its far pins 326.9 ps at FF against the 320 ps limit with 10 ps at
+# the driver. Each load of a net with a pin over ECO_SLEW_FLOOR percent of
+# the limit at either corner changes to its RVT twin, whose inputs have
+# about 8% less capacitance than SLVT's and 4% less than LVT's, if its
+# worst setup slack keeps more than ECO_RECOVER_MARGIN ps; no wire changes.
+# In an own timing session of R13's signed-off netlist and extraction, the
+# 22 SLVT and LVT loads of that net so changed took its worst pin from
+# 326.9 to 315.2 ps at FF. The loads keep their new masters in the steps
+# below, which change no cell to a faster Vt than it has unless a setup
+# path needs it.
+set slew_floor [expr {320.0 * $::env(ECO_SLEW_FLOOR) / 100.0}]
+set_max_transition $slew_floor [current_design]
+with_output_to_variable text {report_check_types -max_slew -violators}
+set slew_nets {}
+foreach line [split $text \n] {
+  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set net [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+  if {$net ni $slew_nets} { lappend slew_nets $net }
+}
+set ::load_swaps [dict create]
+foreach net $slew_nets {
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    if {[catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst] || $inst eq "NULL"} continue
+    set name [$inst getName]
+    if {![swappable $inst] || [dict exists $::load_swaps $name] || [dict exists $::original $name]} continue
+    set twin [vt_twin [$inst getMaster] R]
+    if {$twin eq ""} continue
+    if {[inst_setup_slack $inst] <= $::env(ECO_RECOVER_MARGIN)} continue
+    dict set ::load_swaps $name [$inst getMaster]
+    $inst swapMaster $twin
+  }
+}
+puts "ECO slew: [llength $slew_nets] nets with pins over $slew_floor ps, [dict size $::load_swaps] loads to RVT"
+# The design limit goes back to the Liberty limits alone.
+set_max_transition 1000 [current_design]
+report_check_types -max_slew -violators
+set out [open $::env(RESULTS_DIR)/5_4_eco_loads.txt w]
+dict for {name master} $::load_swaps {
+  puts $out "$name [$master getName] [[[$block findInst $name] getMaster] getName]"
+}
+close $out
+
 # SLVT SHARE
 # The specification allows SLVT on at most 25% of the cells (fill, decap and
 # tap cells aside, as make check-vt-mix counts). Synthesis and the repairs
@@ -178,17 +234,6 @@ proc vt_counts {} {
     if {[regexp {_ASAP7_75t_SL$} [$master getName]]} { incr slvt }
   }
   return [list $total $slvt]
-}
-
-proc inst_setup_slack {inst} {
-  set worst 1e30
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
-  }
-  return $worst
 }
 
 set slvt_target $::env(ECO_SLVT_TARGET)
