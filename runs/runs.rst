@@ -249,6 +249,16 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 113,538
      - 14,628 (sign-off figure)
      - :doc:`r12_candidate`
+   * - R13
+     - clean ``make signoff`` of ``af8bc09`` (measured branch and group chains, gate feed buffers, branch split); GDS, full sign-off: FAIL on electrical alone (7 pins of one net at 326.9 ps of slew at FF, limit 320); the other 26 checks and the nine goals pass
+     - +14.1 (sign-off; routed base +12.3)
+     - 0
+     - +8.3 at FF
+     - 0
+     - router 0; sign-off routing 0; deck 0 (87 of 435 windows)
+     - 113,863
+     - 14,664 (sign-off figure)
+     - :doc:`r13_release`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the
