@@ -563,6 +563,18 @@ extracted wires, in a flow variant of its own (``make flow-eco``, script
 - A swap on a path that then holds by less than 1 ps at the fast corner is
   undone.
 - The driver of each pin over its slew limit changes to its SLVT twin.
+- Where a long wire rather than the driver makes the slew, the loads of
+  each net with a pin over 92% of the 320 ps limit (``ECO_SLEW_FLOOR``) at
+  either corner change to their RVT twins, whose inputs have about 8% less
+  capacitance than SLVT's and 4% less than LVT's, where each keeps more
+  than 60 ps of setup slack (list in ``5_4_eco_loads.txt``). In run R13 one
+  placement buffer's net of 43 pins and 143 um of wire gave its far pins
+  326.9 ps at FF with 10 ps at the driver, and sign-off failed on it; in an
+  own timing session of that netlist and extraction the 22 SLVT and LVT
+  loads so changed took the worst pin to 315.2 ps. A buffer that splits
+  the net would need the net routed again: tried on a copy of R13's
+  database, the detailed router went over the whole die and stopped after
+  25 minutes with DRT-1231 on a register pin that the change did not touch.
 - While SLVT cells are over ``ECO_SLVT_TARGET`` of the cells (9% in
   release 1.1, 24% in release 1.0), those with the most setup slack at SS
   (over 60 ps) change back to their LVT twin; a recovered cell
