@@ -566,12 +566,17 @@ extracted wires, in a flow variant of its own (``make flow-eco``, script
 - Where a long wire rather than the driver makes the slew, the loads of
   each net with a pin over 92% of the 320 ps limit (``ECO_SLEW_FLOOR``) at
   either corner change to their RVT twins, whose inputs have about 8% less
-  capacitance than SLVT's and 4% less than LVT's, where each keeps more
-  than 60 ps of setup slack (list in ``5_4_eco_loads.txt``). In run R13 one
-  placement buffer's net of 43 pins and 143 um of wire gave its far pins
-  326.9 ps at FF with 10 ps at the driver, and sign-off failed on it; in an
-  own timing session of that netlist and extraction the 22 SLVT and LVT
-  loads so changed took the worst pin to 315.2 ps. A buffer that splits
+  capacitance than SLVT's and 4% less than LVT's, where each has more
+  than 20 ps of setup slack (``ECO_SLEW_LOAD_SLACK``); a changed load on a
+  path that then falls under the 10 ps setup margin changes back (list in
+  ``5_4_eco_loads.txt``). In run R13 one placement buffer's net of 43 pins
+  and 143 um of wire gave its far pins 326.9 ps at FF with 10 ps at the
+  driver, and sign-off failed on it. The net carries the block's worst
+  setup paths (its loads have 14 to 60 ps at SS), so the 60 ps margin of
+  the Vt recovery left only 2 loads to change in run R14's first ECO stage;
+  in own timing sessions of that netlist and extraction, the loads with
+  more than 30, 25 and 20 ps took the worst pin to 320.0, 318.5 and
+  316.0 ps. A buffer that splits
   the net would need the net routed again: tried on a copy of R13's
   database, the detailed router went over the whole die and stopped after
   25 minutes with DRT-1231 on a register pin that the change did not touch.

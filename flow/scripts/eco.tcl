@@ -175,12 +175,15 @@ puts "ECO slew: $slew_swaps drivers to SLVT"
 # the driver. Each load of a net with a pin over ECO_SLEW_FLOOR percent of
 # the limit at either corner changes to its RVT twin, whose inputs have
 # about 8% less capacitance than SLVT's and 4% less than LVT's, if its
-# worst setup slack keeps more than ECO_RECOVER_MARGIN ps; no wire changes.
-# In an own timing session of R13's signed-off netlist and extraction, the
-# 22 SLVT and LVT loads of that net so changed took its worst pin from
-# 326.9 to 315.2 ps at FF. The loads keep their new masters in the steps
-# below, which change no cell to a faster Vt than it has unless a setup
-# path needs it.
+# worst setup slack is more than ECO_SLEW_LOAD_SLACK ps; no wire changes.
+# A changed load on a path that then falls under the setup margin changes
+# back. The net of R13 carries the block's worst setup paths: its loads
+# have 14 to 60 ps at SS. In own timing sessions of R14's final netlist and
+# extraction, changing its loads with more than 40, 30, 25, 20 or 15 ps
+# (10 to 18 of them) took its worst pin from 326.7 ps at FF to 322.0,
+# 320.0, 318.5, 316.0 and 315.6 ps; 60 ps, the recovery's margin, left
+# none. The loads keep their new masters in the steps below, which change
+# no cell to a faster Vt than it has unless a setup path needs it.
 set slew_floor [expr {320.0 * $::env(ECO_SLEW_FLOOR) / 100.0}]
 set_max_transition $slew_floor [current_design]
 with_output_to_variable text {report_check_types -max_slew -violators}
@@ -198,12 +201,30 @@ foreach net $slew_nets {
     if {![swappable $inst] || [dict exists $::load_swaps $name] || [dict exists $::original $name]} continue
     set twin [vt_twin [$inst getMaster] R]
     if {$twin eq ""} continue
-    if {[inst_setup_slack $inst] <= $::env(ECO_RECOVER_MARGIN)} continue
+    if {[inst_setup_slack $inst] <= $::env(ECO_SLEW_LOAD_SLACK)} continue
     dict set ::load_swaps $name [$inst getMaster]
     $inst swapMaster $twin
   }
 }
 puts "ECO slew: [llength $slew_nets] nets with pins over $slew_floor ps, [dict size $::load_swaps] loads to RVT"
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set ends [find_timing_paths -path_delay max -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max $setup_margin]
+  set undone 0
+  foreach end $ends {
+    foreach inst [path_insts $end] {
+      set name [$inst getName]
+      if {[dict exists $::load_swaps $name]} {
+        $inst swapMaster [dict get $::load_swaps $name]
+        dict unset ::load_swaps $name
+        incr undone
+      }
+    }
+  }
+  puts "ECO slew load setup pass $pass: [llength $ends] endpoints under $setup_margin ps, $undone loads back"
+  if {!$undone} break
+}
+report_worst_slack -max -digits 1
 # The design limit goes back to the Liberty limits alone.
 set_max_transition 1000 [current_design]
 report_check_types -max_slew -violators
