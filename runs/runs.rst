@@ -259,6 +259,16 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 113,863
      - 14,664 (sign-off figure)
      - :doc:`r13_release`
+   * - R14
+     - clean clone of ``2c5bc7d`` to detailed route, moved to ``be5fa28`` for the ECO stage (loads of the wire-limited net to RVT), final stage, own checks and full sign-off: SIGNOFF PASS, 27 checks, nine goals; hand-off check fails 13 model rows
+     - +10.2 (sign-off; routed base +12.3)
+     - 0
+     - +8.3 at FF
+     - 0
+     - router 0; sign-off routing 0; deck 0 (87 of 435 windows)
+     - 113,863
+     - 14,664 (sign-off figure)
+     - :doc:`r14_release`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the
