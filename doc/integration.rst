@@ -3,7 +3,20 @@ Integration notes
 
 Royan-CRF is delivered as one hard block on ASAP7. Both decoder cores of the
 SoC instantiate the same block, from the same views. These notes give what
-the chip integration must provide and what it can rely on. Figures are from
+the chip integration must provide and what it can rely on.
+
+Release 1.1's candidate (run R14, commit ``be5fa28``) is not released, and
+the figures below are still release 1.0's. On R14's database ``make
+handoff-views`` ran in full and ``make handoff-check`` failed 13 of its 54
+rows: the timing models' worst port slacks lie 10.3 to 13.0 ps from the
+routed block's, against a tolerance of 10 ps (run record R14, "Hand-off
+views"). R14's own figures: latency 57 cycles on every segment; mean
+register clock arrival 396.5 ps at SS, 290.2 ps at TT and 231.5 ps at FF
+(sign-off); register late arrival 408.0 to 447.1 ps at SS and 235.9 to
+273.9 ps at FF, RAMs 319.4 to 387.3 ps at SS (``make report-clock-tree``);
+58.67 mW at TT on the workload run, 37.31 mW of it in the RAMs; static
+IR drop 1.899% (13.3 mV) on the worse rail, with the same feed points; 8 scan chains of 1,075 flops (chains 0 to 6) and 1,076
+(chain 7) in ``make scan-sim``. Figures are from
 run R8, the release run: the clean rebuild of commit ``02540fc`` by ``make
 signoff``, which ends in SIGNOFF PASS, and its full sign-off (run record
 "R8: release rebuild with the input hold margin"). ``make handoff

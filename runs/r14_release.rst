@@ -134,6 +134,11 @@ sessions; the second ECO stage, the final stage, the own checks and the
 sign-off then took 33 minutes together, beside the hand-off views. The
 times vary with the machine and its load.
 
+``signoff run signoff/royan_crf.toml -D flow=build/flow -D variant=eco -j 6
+--release --out build/signoff/release`` on the same database: **SIGNOFF
+PASS with 28 checks**, the record check 19 of 19 items against R14's
+runs/signoff.csv.
+
 Hand-off views
 --------------
 
@@ -154,7 +159,6 @@ Open after R14
 --------------
 
 - A clean ``make signoff`` of one commit from nothing (R14 was moved from
-  ``2c5bc7d`` to ``be5fa28`` after its detailed route), then ``--release``
-  on its database.
+  ``2c5bc7d`` to ``be5fa28`` after its detailed route).
 - The hand-off check's 13 model rows, above.
 - The thin setup margin at SS (+10.2 ps against the goal of +10 ps).

@@ -10,8 +10,8 @@ the SS corner.
 
 ![Signed-off layout](doc/images/layout.png)
 
-Run R8's signed-off database (release 1.0, commit `02540fc`), drawn by
-`make layout-picture`. Cells are coloured by unit. From west to east they
+Run R14's database (release 1.1's candidate, commit `be5fa28`, SIGNOFF
+PASS), drawn by `make layout-picture`. Cells are coloured by unit. From west to east they
 are the input, configuration and dispatch with the four parse lanes and the
 staging logic, the dequantizer and the row transform around the two staging
 RAMs, the column transform and the predictor, and the segment buffer and the
@@ -22,113 +22,132 @@ stream (`m_axis_*`) leaves on the east edge, and `clk`, `rst_n` and the
 scan pins are on the south edge. The routed metal of the same run is in
 [doc/images/routed.png](doc/images/routed.png) (`make routed-picture`).
 
-## Status: release 1.0 signed off at commit `02540fc`; release 1.1 not signed off
+## Status: release 1.0 signed off at commit `02540fc`; release 1.1's candidate passes sign-off (run R14), not yet released
 
 | version | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | `02540fc` | R8 | SIGNOFF PASS, 28 checks (29 with `--release`, record check 17 of 17) |
-| 1.1 | not released | R10 (`8480247`), R12 (main's flow) | R10: SIGNOFF FAIL (hold, clock slew, port-skew goal); R12: SIGNOFF FAIL (clock slew at TT by 4.4 ps, port-skew goal 31.1 ps), judged OPEN with the rows of `tb/pending` |
+| 1.1 | not released; candidate `be5fa28` | R14 | SIGNOFF PASS, 27 checks with the nine goals of 1.1 (28 with `--release`, record check 19 of 19); hand-off check fails 13 of 54 rows |
 
-### Release 1.1, not signed off
+Release 1.1's earlier candidates, each with a run record: R10 (`8480247`,
+SIGNOFF FAIL on hold, clock slew and port skew), R12 (FAIL on clock slew
+at TT and port skew) and R13 (`af8bc09`, FAIL on the slew of one data net
+at FF alone).
+
+### Release 1.1
 
 Release 1.1 takes back power and margin with the same function, ports,
-outline, RAMs, clock and limits as release 1.0. Main holds its RTL change
-(the segment buffer's write enable, address, row and half registered a
-cycle ahead, commit `b55685d`, since R8's worst path at SS was that write
-address), its flow (the tree with BUFx6f leaves and no dummy loads, branch
-and sink balance, leaf split, the RAMs on a clock branch of their own, Vt
-recovery after the tree, hold repair with delay cells, a hold fix in the
-ECO stage; [doc/floorplan.rst](doc/floorplan.rst), "Clocks" and "Timing
-ECO"), its targets as sign-off goals in
-[signoff/royan_crf.toml](signoff/royan_crf.toml) and as limits of the own
-checks, and the fixes of three findings on release 1.0 (below). Main's
-`make signoff` builds release 1.1's candidate. Its best run, R12, meets the
-power, Vt, hold-cell and sign-off setup and hold targets, but misses the
-sign-off's clock-pin slew limit at TT by 4.4 ps on 14 pins and four
-targets of 1.1 (routed base setup, register skew, port skew, the slew); so
-release 1.1 is not signed off and no 1.1 release is tagged.
+outline, RAMs, clock and limits as release 1.0. Its RTL change is the
+segment buffer's write enable, address, row and half registered a cycle
+ahead (commit `b55685d`), because R8's worst path at SS was that write
+address. Its flow changes are the clock tree (LVT `BUFx6f` leaves and no
+dummy loads; the RAMs on a clock branch of their own; measured buffer
+chains in front of the clock gates' branches and of the ungated branch's
+groups of leaves; leaf and branch splits; a buffer beside each clock gate
+on a long wire), Vt recovery after the tree, hold repair with delay cells,
+and an ECO stage that also fixes hold and the slew of wire-limited nets
+([doc/floorplan.rst](doc/floorplan.rst), "Clocks" and "Timing ECO"). Its
+targets are goals in [signoff/royan_crf.toml](signoff/royan_crf.toml) and
+limits of the own checks.
 
-| item | 1.0 (R8) | 1.1 target | R10 (`8480247`) | R12 (main) |
-|---|---|---|---|---|
-| setup at SS on the routed base, before the ECO stage | -15.3 ps | >= 0 ps (`make check-eco`) | +11.3 ps | **-3.0 ps** (missed; listed) |
-| cells the ECO stage swaps to SLVT | 507 | <= 100 (`make check-eco`) | 2 | 15 |
-| sign-off setup at SS (`setup_slack_ns`) | +10.7 ps | >= +10 ps (goal) | +11.3 ps | +12.4 ps |
-| SLVT share of cells | 24.0% | <= 10% (`make check-vt-mix`) | 9.0% | 8.9% |
-| standard-cell leakage at TT (`leakage_power_mw` - 1.03) | 0.35 mW | reported (`cell_leakage_mw`, recorded) | 0.179 mW | 0.176 mW |
-| `clock_power_mw` at TT | 7.57 mW | <= 6.4 mW (goal) | 5.63 mW | 5.61 mW |
-| standard-cell power at TT (`power_mw - macro_power_mw`) | 24.18 mW | <= 23.0 mW (goal `cell_power_mw`) | 21.38 mW | 21.29 mW |
-| register skew at SS | 76.1 ps | <= 50 ps, aim 40 (`make report-clock-tree`) | 59.3 ps | **59.5 ps** (missed; listed) |
-| port register skew (`port_skew_ns`) | 43.0 ps | <= 25 ps (goal) | 30.4 ps (func 21.0) | **31.1 ps** (func 30.3; missed; listed) |
-| cells named hold in the final netlist | 1,760 | <= 1,000 (`make report-cell-census`) | 1,529 | 695 |
-| hold (sign-off) | +5.2 ps at FF | >= 0 | -2.1 ps at FF | +4.1 ps at FF |
-| clock-pin slew at TT (sign-off) | within 60 ps | <= 60 ps | 83.8 ps on 66 pins | **64.4 ps on 14 pins** (missed; listed) |
-| function, latency, throughput | bit-exact, 57, 31.50 | unchanged | bench 57 and 31.5, mutants 29 of 30 | the same RTL as R10; sign-off bench passes |
-| verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (slack, clocks, goals) | SIGNOFF FAIL (clocks, goals); OPEN with `tb/pending` (see below) |
+Run R14 is `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone
+with an empty build folder, started at commit `2c5bc7d` and moved forward
+to `be5fa28` after its detailed route; between the two only the ECO stage
+and what follows it change, so the stage reuse kept synthesis to detailed
+route and redid the ECO stage, the final stage, the own checks and the
+sign-off ([run record R14](runs/r14_release.rst)). It ends in **SIGNOFF
+PASS for `royan_crf`: 27 checks pass** in modes func and shift at SS, TT
+and FF, with the nine goals, and all own checks pass;
+[runs/signoff.csv](runs/signoff.csv) is its `--record`. Release 1.1 is not
+yet released, for two reasons:
 
-Run R10 is a clean `make signoff THREADS=8` of commit `8480247`
-([run record R10](runs/r10_candidate.rst)). Its three sign-off failures
-each have a cause and a change on main: the branch balance left lane 1's
-branch 38 ps late, the sink balance filled four leaves to 27 to 51
-registers whose clock pins broke the slew limit, and routing took 12 ps of
-hold from a scan link that nothing after routing repaired. R12 is main's
-flow from the tree step on, on R10's synthesis and placement (whose inputs
-are unchanged); R11, its first two changes alone, reached global route
-with 708 hold cells and 56.0 ps of register skew on the estimate and was
-stopped for the leaf split (run record R9 holds the tree experiments and
-the first trial).
+- R14 is not one clean run of one commit. A clean `make signoff` of
+  `be5fa28` from nothing builds the same stages from the same inputs (R13,
+  the clean run of `af8bc09`, repeated its trial's figures exactly at the
+  same thread count), but that run has not been made.
+- `make handoff-check` fails 13 of its 54 rows: the timing models' worst
+  port slacks differ from the routed block's by 10.3 to 13.0 ps, against a
+  tolerance of 10 ps (release 1.0: within 8.7 ps). Their signs fit a model
+  clock about 11 ps later than the block's; the cause has not been traced
+  (run record R14, "Hand-off views"). The SDC, LEF, GDS, SPEF and netlist
+  rows pass.
 
-R12 ([run record R12](runs/r12_candidate.rst)) fixed R10's hold miss (the
-ECO stage's hold fix), cut the hold cells to 695 (delay cells in the hold
-repair) and the slew misses from 66 pins to 14 (leaf split), and kept the
-power and setup targets. What it misses, with the cause read from its
-reports:
+`signoff run signoff/royan_crf.toml -D flow=build/flow -D variant=eco -j 6
+--release --out build/signoff/release` on R14's database gave **SIGNOFF
+PASS with 28 checks**, among them the record check (19 of 19 items
+against runs/signoff.csv).
 
-- Clock-pin slew at TT, 64.4 ps on 14 pins against 60: lane 1's clock gate
-  hangs on a long leaf wire (71 ps at its CLK pin) and its leaves pass the
-  slow edge on. An SLVT twin of those leaf drivers, which keeps every wire,
-  gives 62.0 ps in an own timing session, so the fix is a tree change (a
-  buffer beside the gate), which needs a new run from the tree step.
-- Register skew 59.5 ps at SS and port skew 31.1 ps: the branch balance
-  moves a branch by whole delay buffers of 28 to 38 ps, so lane 1's branch
-  ended 38 ps late with one (R10) and about 30 ps early without (R12). A
-  finer step (a smaller delay cell, or sinks moved between branches) is the
-  next change. The register-skew target has now been missed by five
-  attempts (1.0's R5 and R6, R8, R10, R12; best 59.3 ps in R10).
-- Routed base setup -3.0 ps before the ECO stage (R10: +11.3 ps): global
-  route ended at +9.0 ps on the predictor's paths, under the +15 ps that a
-  route should start from; the ECO stage needed 15 swaps.
+| item | 1.0 (R8) | 1.1 target | R12 | R13 (`af8bc09`) | R14 (`be5fa28`) |
+|---|---|---|---|---|---|
+| setup at SS on the routed base, before the ECO stage | -15.3 ps | >= 0 ps (`make check-eco`) | -3.0 ps | +12.3 ps | +12.3 ps |
+| cells the ECO stage swaps to SLVT | 507 | <= 100 (`make check-eco`) | 15 | 1 | 1 |
+| sign-off setup at SS (`setup_slack_ns`) | +10.7 ps | >= +10 ps (goal) | +12.4 ps | +14.1 ps | +10.2 ps |
+| SLVT share of cells | 24.0% | <= 10% (`make check-vt-mix`) | 8.9% | 9.0% | 9.0% |
+| standard-cell leakage at TT (`leakage_power_mw` - 1.03) | 0.35 mW | reported (`cell_leakage_mw`, recorded) | 0.176 mW | 0.180 mW | 0.180 mW |
+| `clock_power_mw` at TT | 7.57 mW | <= 6.4 mW (goal) | 5.61 mW | 5.71 mW | 5.71 mW |
+| standard-cell power at TT (`power_mw - macro_power_mw`) | 24.18 mW | <= 23.0 mW (goal `cell_power_mw`) | 21.29 mW | 21.36 mW | 21.36 mW |
+| register skew at SS | 76.1 ps | <= 50 ps, aim 40 (`make report-clock-tree`) | 59.5 ps | 39.1 ps | 39.1 ps |
+| port register skew (`port_skew_ns`) | 43.0 ps | <= 25 ps (goal) | 31.1 ps | 24.5 ps | 24.5 ps |
+| cells named hold in the final netlist | 1,760 | <= 1,000 (`make report-cell-census`) | 695 | 840 | 840 |
+| hold (sign-off) | +5.2 ps at FF | >= 0 | +4.1 ps at FF | +8.3 ps at FF | +8.3 ps at FF |
+| clock-pin slew at TT (sign-off) | within 60 ps | <= 60 ps | 64.4 ps on 14 pins | 36.6 ps | 36.6 ps |
+| data-pin slew at FF (sign-off, Liberty 320 ps) | 251.2 ps | <= 320 ps | within | 326.9 ps on 7 pins | 317.3 ps |
+| function, latency, throughput | bit-exact, 57, 31.50 | unchanged | sign-off bench passes | bench 57 and 31.5, mutants 29 of 30 | bench 57 and 31.5, mutants 29 of 30, 18 of 20 control |
+| verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (clocks, goals) | SIGNOFF FAIL (electrical) | SIGNOFF PASS, 27 checks |
 
-`tb/pending` lists these five items with their figures and causes. With
-it, `make signoff-checks` on R12's database ended in **SIGNOFF OPEN: 26
-checks pass, clocks and goals open** (not signed off), and every own check
-passes or reads OPEN (`report-clock-tree`, `check-eco`); a failing check
-that is not listed, or a listed one that passes, fails.
+What R13 and R14 changed, each read from the run before (run records
+R12, R13 and R14):
+
+- R12's register skew (59.5 ps) came from lane 1's clock gate on a 155 um
+  leaf wire, read 12 ps late by the M5 clock-wire estimate, and from the
+  ungated branch's groups of leaves, 25 to 45 ps apart under buffers that
+  drove 8 to 20 leaf buffers. The tree step now judges arrivals with M7's
+  wire RC, puts a buffer beside each clock gate on a long wire, measures a
+  choice of buffer chains in front of each branch and each group, and
+  splits buffers with more than 8 leaf buffers: register skew 39.1 ps at
+  SS (aim 40; five earlier runs, R5 to R12, missed 50 ps), port skew 24.5 ps,
+  clock-pin slew 36.6 ps, and global route at +20.7 ps before detailed
+  routing.
+- R13 failed only on the slew of 7 pins of one placement buffer's net at
+  FF (326.9 ps against 320): 143 um of wire on 43 pins, 10 ps at the
+  driver. The ECO stage now changes the loads of such a net to their RVT
+  twins (less input capacitance) where their setup slack allows: 15 loads
+  in R14, 317.3 ps. A net split with a new buffer, tried on R13's
+  database, stopped in the detailed router with DRT-1231.
+
+Open weaknesses of the 1.1 candidate: setup at SS is 0.2 ps over its goal,
+because the load swaps slowed the paths through that net (the cause, a
+net that the repairs at global route left unsplit, is still in the flow);
+the port skew is 0.5 ps under its goal; the clock-wire estimate's M7
+resistance and capacitance were judged on one database (R12); the group
+balance treats chain delays as additive, and chains put in together read a
+few picoseconds earlier (corrections leave up to 8 ps); the ECO stage's own
+timing report after its swaps reads -543.4 ps where the sign-off of the
+same database reads +10.2 ps, so the stage is judged by the sign-off and
+not by that report; the integration notes below still give release 1.0's
+figures.
+
 `port_skew_ns` is the worst over both modes: with `scan_en` free in mode
-shift (finding a), every register is a port register there. In mode func
-alone the port registers were within 21.0 ps of the mean at SS in R10 and
-30.3 ps in R12.
+shift (finding a), every register is a port register there.
 
-On the 15-core machine that ran it, R10 took 2 h 2 min from a clean
-checkout to GDS at 8 threads, beside CI and another run's tree step and
-global route (detailed routing 68 minutes, peak 35.1 GB), and the own
-checks and the sign-off 33 minutes more; the time varies with the machine
-and its load. Two detailed routes of 35 GB each do not fit in its 48 GB
-together.
-
-Main's runs/signoff.csv is still release 1.0's record (R8); R12's
-`--record` output is not committed, since R12 is not a release.
+On the 15-core machine that ran it, R14 took 1 h 58 min from the clean
+clone to the end of detailed route at 8 threads (detailed route about 59
+minutes, beside CI runs), and the ECO stage, final stage, own checks and
+sign-off 33 minutes more; R13 took 2 h 17 min to the end of its own checks.
+The time varies with the machine and its load. Two detailed routes of
+35 GB each do not fit in its 48 GB together.
 
 Findings on release 1.0, each fixed on main:
 
 - a. `scan_en` is timed: mode shift leaves it free with its 5 ns budget, so
-  its setup and hold to the 8,556 scan flops and the 11 clock-gate test
-  enables are timed at 10 ns (on R8's database: setup +2,105 ps at SS, hold
-  +22.8 ps at FF; in R10 the worst setup of mode shift is `scan_en` to the
-  dequantizer's clock gate, +1,468.7 ps at SS). See
-  doc/floorplan.rst, "Timing of `scan_en`".
-- b. The picture above is the signed-off layout with units coloured, RAMs
-  outlined and pin edges named (`make layout-picture`).
-- c. The table of releases above, and the run time as measured (below).
+  its setup and hold to the scan flops and the 11 clock-gate test enables
+  are timed at 10 ns (on R8's database: setup +2,105 ps at SS, hold
+  +22.8 ps at FF; in R14 mode shift's worst setup over all its paths, `scan_en`'s among them, is +1,391.8 ps at
+  SS and its worst hold +8.3 ps at FF). See doc/floorplan.rst, "Timing of
+  `scan_en`".
+- b. The picture above is the layout of R14's final database with units
+  coloured, RAMs outlined and pin edges named (`make layout-picture`).
+- c. The table of releases above, and the run time as measured.
 
 ### Release 1.0
 
@@ -144,9 +163,9 @@ faults and record are not applicable to that run), and all six own checks
 pass. `signoff run signoff/royan_crf.toml -D flow=build/flow -D
 variant=eco --release` on the same database then gave **SIGNOFF PASS with
 29 checks**, among them the record check, which compares its figures with
-[runs/signoff.csv](runs/signoff.csv), the record that R8's `make signoff`
-wrote with `--record` and that is committed; main's runs/signoff.csv is
-still R8's record until release 1.1 is recorded. Nothing was pending.
+runs/signoff.csv as it stood at `02540fc`, the record that R8's `make
+signoff` wrote with `--record`; main's runs/signoff.csv is now R14's
+record. Nothing was pending.
 Release 1.0 is commit `02540fc`; the commits after it up to `4e47989` add
 documents, records and two reports (`make report-port-hold-grt`,
 `scripts/drc_windows.py`) and change no input of the flow or the sign-off.
@@ -176,8 +195,8 @@ floorplan and the sign-off passes ([doc/integration.rst](doc/integration.rst)).
 
 Figures below are release 1.0's, from R8 (commit `02540fc`), unless a row
 names another run; run records are in [runs/](runs/runs.rst), report excerpts in
-[runs/excerpts/](runs/excerpts), and [runs/signoff.csv](runs/signoff.csv)
-is R8's record. RTL freeze: commit `8583d40`; the outline is fixed at
+[runs/excerpts/](runs/excerpts); release 1.0's record is runs/signoff.csv
+at `02540fc`. RTL freeze: commit `8583d40`; the outline is fixed at
 freeze: die 288.144 x 147.96 um, core 281.664 x 141.48 um (39,851 um2, 524
 rows, aspect 1.991), 53.44% utilization at floorplan.
 
