@@ -252,6 +252,17 @@ After the tree (``flow/scripts/cts_post.tcl``), in this order:
   middle of the core, and each RAM hangs on the hub through a chain of
   ``BUFx4`` ending in a ``BUFx12`` beside its clock pin. The chain's length
   sets the RAM's arrival, as described below.
+- Clock input buffer (``clock_port_buffer.tcl``): once the branches are
+  built, the ``clk`` port drives one ``BUFx12`` in the first row above its
+  pin (``clkport_0``), and that buffer drives the RAM trunk, the register
+  tree's root and the chains in front of the clock gates' branches. Before
+  it, the port drove about 200 um of wire to those three (25.2 fF on the
+  placement estimate of run R15's tree). A timing model states that load as
+  one lumped pin capacitance, so a driver in the chip reads a later clock
+  at the model's pin than at the block's own: R14's hand-off check found
+  the models' clock 10 to 13 ps late. With the buffer, the same check on
+  R15's tree placement read within 1.3 ps (run record R15). All branches
+  sit behind the buffer, so their balance is kept.
 - The scan chains keep their flops but are reordered so that flops on one
   leaf net follow each other. A scan link between two leaves sees their
   skew as a hold requirement.

@@ -37,7 +37,7 @@ STAGES = [
     ("cts", ["flow/scripts/cts_pre.tcl", "flow/scripts/cts_post.tcl", "flow/scripts/scan_reorder.tcl",
              "flow/scripts/ram_clock.tcl", "flow/scripts/sink_balance.tcl", "flow/scripts/vt_recover.tcl",
              "flow/scripts/domain_balance.tcl", "flow/scripts/leaf_split.tcl",
-             "flow/scripts/group_balance.tcl"],
+             "flow/scripts/group_balance.tcl", "flow/scripts/clock_port_buffer.tcl"],
      ["results/*/*/base/4_*", "logs/*/*/base/4_*", "reports/*/*/base/4_*"]),
     ("grt", ["flow/scripts/route_layers.tcl"],
      ["results/*/*/base/5_1_*", "results/*/*/base/route.guide", "logs/*/*/base/5_1_*",

@@ -159,6 +159,10 @@ source [file join [file dirname [info script]] ram_clock.tcl]
 # another, which keeps most scan links inside one leaf.
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
+# CLOCK INPUT BUFFER
+# One buffer beside the clk pin drives every branch (clock_port_buffer.tcl).
+source [file join [file dirname [info script]] clock_port_buffer.tcl]
+
 # CLOCK NETS
 # The tree is complete here, so its nets and cells are fixed, and later
 # repairs buffer and resize data paths only.

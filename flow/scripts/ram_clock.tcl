@@ -2,7 +2,9 @@
 # The RAMs are clocked from a branch of their own, which starts at the clk
 # port and shares no net with the register tree. A trunk of buffers runs
 # from the port to a hub in the middle of the core, and each RAM hangs on
-# the hub through a chain whose length sets its clock arrival.
+# the hub through a chain whose length sets its clock arrival. The clock
+# input buffer that is added after this step (clock_port_buffer.tcl) then
+# drives the trunk and the register tree alike.
 set block [ord::get_db_block]
 set ::ram_chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set ::ram_driver_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
