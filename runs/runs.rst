@@ -269,6 +269,26 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 113,863
      - 14,664 (sign-off figure)
      - :doc:`r14_release`
+   * - R15
+     - clean ``make signoff`` of ``bb406a1``, one commit from an empty build folder: SIGNOFF PASS, 27 checks, nine goals, every figure equal to R14's; cause of the hand-off model rows traced to the ``clk`` port's 200 um load
+     - +10.2 (sign-off; routed base +12.3)
+     - 0
+     - +8.3 at FF
+     - 0
+     - router 0; sign-off routing 0; deck 0 (87 of 435 windows)
+     - 113,863
+     - 14,664 (sign-off figure)
+     - :doc:`r15_release`
+   * - R16
+     - clean ``make signoff`` of ``0f42e5b`` (clock input buffer beside the ``clk`` pin): tree step +24.3 ps (R15 +22.6), global route +21.01 ps with no overflow; detailed route running when this row was written
+     - +21.01 (global route)
+     - 0
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - :doc:`r15_release`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the

@@ -10,7 +10,8 @@ path stem of the excerpts, for example runs/excerpts/r3. It writes
   corner of the mode, as the sign-off command reported them;
 - PREFIX_summary.txt: the verdict line of every check, with the items of the
   checks that the run records quote (slack, electrical, drc, lvs, ir, power,
-  routing), and the verdict.
+  routing), and the verdict. The lock check's line keeps its verdict
+  without the folder name that the command looked in.
 
 A missing report, a report without a path or a log without a verdict stops
 the script with an error.
@@ -61,7 +62,9 @@ def main():
         head = re.match(r"(PASS|FAIL|N/A|OPEN)\s+(\S+)\s", line)
         if head:
             quoting = head.group(2) in QUOTED
-            keep.append(line + "\n")
+            # The lock check names the folder where it looked for the lock;
+            # the excerpt keeps the verdict and not that folder.
+            keep.append(re.sub(r"there is no \S*lock,", "there is no lock folder,", line) + "\n")
         elif quoting and line.startswith("        "):
             keep.append(line + "\n")
     keep.append(verdicts[-1] + "\n")

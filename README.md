@@ -22,12 +22,13 @@ stream (`m_axis_*`) leaves on the east edge, and `clk`, `rst_n` and the
 scan pins are on the south edge. The routed metal of the same run is in
 [doc/images/routed.png](doc/images/routed.png) (`make routed-picture`).
 
-## Status: release 1.0 signed off at commit `02540fc`; release 1.1's candidate passes sign-off (run R14), not yet released
+## Status: release 1.0 signed off at commit `02540fc`; release 1.1's candidate `bb406a1` passes sign-off in one clean run (R15), not yet released: hand-off check
 
 | version | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | `02540fc` | R8 | SIGNOFF PASS, 28 checks (29 with `--release`, record check 17 of 17) |
-| 1.1 | not released; candidate `be5fa28` | R14 | SIGNOFF PASS, 27 checks with the nine goals of 1.1 (28 with `--release`, record check 19 of 19); hand-off check fails 13 of 54 rows |
+| 1.1 | not released; candidate `bb406a1` | R15 | SIGNOFF PASS, 27 checks with the nine goals of 1.1, in one clean `make signoff` of that commit (record written, equal to R14's); hand-off check fails 13 of 54 rows on the same stage inputs (R14) |
+| 1.1 | not released; candidate `0f42e5b` (clock input buffer) | R16 | running: global route +21.01 ps, no overflow |
 
 Release 1.1's earlier candidates, each with a run record: R10 (`8480247`,
 SIGNOFF FAIL on hold, clock slew and port skew), R12 (FAIL on clock slew
@@ -50,34 +51,38 @@ and an ECO stage that also fixes hold and the slew of wire-limited nets
 targets are goals in [signoff/royan_crf.toml](signoff/royan_crf.toml) and
 limits of the own checks.
 
-Run R14 is `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone
-with an empty build folder, started at commit `2c5bc7d` and moved forward
-to `be5fa28` after its detailed route; between the two only the ECO stage
-and what follows it change, so the stage reuse kept synthesis to detailed
-route and redid the ECO stage, the final stage, the own checks and the
-sign-off ([run record R14](runs/r14_release.rst)). It ends in **SIGNOFF
-PASS for `royan_crf`: 27 checks pass** in modes func and shift at SS, TT
-and FF, with the nine goals, and all own checks pass;
-[runs/signoff.csv](runs/signoff.csv) is its `--record`. Release 1.1 is not
-yet released, for two reasons:
+Run R15 is `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone
+of `bb406a1` with an empty build folder, run once to its verdict
+([run record R15](runs/r15_release.rst)). It ends in **SIGNOFF PASS for
+`royan_crf`: 27 checks pass** in modes func and shift at SS, TT and FF,
+with the nine goals, and all own checks pass. It repeats R14 figure for
+figure (R14: `2c5bc7d` to detailed route, then `be5fa28`, whose stage
+inputs are those of `bb406a1`; [run record R14](runs/r14_release.rst)),
+and its `--record` is byte for byte [runs/signoff.csv](runs/signoff.csv).
+R15 took 4 h 45 min on the 15-core machine that ran it, shared with R16's
+first stages; the time varies with the machine and its load.
 
-- R14 is not one clean run of one commit. A clean `make signoff` of
-  `be5fa28` from nothing builds the same stages from the same inputs (R13,
-  the clean run of `af8bc09`, repeated its trial's figures exactly at the
-  same thread count), but that run has not been made.
-- `make handoff-check` fails 13 of its 54 rows: the timing models' worst
-  port slacks differ from the routed block's by 10.3 to 13.0 ps, against a
-  tolerance of 10 ps (release 1.0: within 8.7 ps). Their signs fit a model
-  clock about 11 ps later than the block's; the cause has not been traced
-  (run record R14, "Hand-off views"). The SDC, LEF, GDS, SPEF and netlist
-  rows pass.
+Release 1.1 is not yet released, because `make handoff-check` fails 13 of
+its 54 rows on these stage inputs (R14's views; the views were not made
+again on R15): the timing models' worst port slacks differ from the
+routed block's by 10.3 to 13.0 ps, against a tolerance of 10 ps. The
+cause is now traced (run record R15, "Hand-off views"): the `clk` port
+drives about 200 um of wire to the RAM trunk, the register tree's root
+and a gate branch's delay chain, which the model states as one lumped
+pin capacitance (25.2 fF on the tree's placement estimate), so the
+sign-off's `BUFx2` driver reads a later clock at the model's pin than at
+the block's. On R15's tree database, a `BUFx12` beside the pin brought
+the seven model rows at SS from 21 to 30 ps off to within 1.3 ps (8.1 ps
+on the output hold row). Commit `0f42e5b` adds that buffer to the tree
+step, and R16, its clean `make signoff`, was at detailed route when these
+notes were written. The SDC, LEF, GDS, SPEF and netlist rows pass.
 
 `signoff run signoff/royan_crf.toml -D flow=build/flow -D variant=eco -j 6
---release --out build/signoff/release` on R14's database gave **SIGNOFF
+--release --out build/signoff/release` on R14's database (not run on R15) gave **SIGNOFF
 PASS with 28 checks**, among them the record check (19 of 19 items
 against runs/signoff.csv).
 
-| item | 1.0 (R8) | 1.1 target | R12 | R13 (`af8bc09`) | R14 (`be5fa28`) |
+| item | 1.0 (R8) | 1.1 target | R12 | R13 (`af8bc09`) | R14 (`be5fa28`) and R15 (`bb406a1`) |
 |---|---|---|---|---|---|
 | setup at SS on the routed base, before the ECO stage | -15.3 ps | >= 0 ps (`make check-eco`) | -3.0 ps | +12.3 ps | +12.3 ps |
 | cells the ECO stage swaps to SLVT | 507 | <= 100 (`make check-eco`) | 15 | 1 | 1 |
@@ -114,6 +119,10 @@ R12, R13 and R14):
   twins (less input capacitance) where their setup slack allows: 15 loads
   in R14, 317.3 ps. A net split with a new buffer, tried on R13's
   database, stopped in the detailed router with DRT-1231.
+
+Main's flow since `0f42e5b` differs from the candidate `bb406a1` by the
+clock input buffer alone; until R16 ends, no sign-off figure in this
+README comes from it.
 
 Open weaknesses of the 1.1 candidate: setup at SS is 0.2 ps over its goal,
 because the load swaps slowed the paths through that net (the cause, a
