@@ -280,8 +280,8 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 14,664 (sign-off figure)
      - :doc:`r15_release`
    * - R16
-     - clean ``make signoff`` of ``0f42e5b`` (clock input buffer beside the ``clk`` pin): tree step +24.3 ps (R15 +22.6), global route +21.01 ps with no overflow; detailed route running when this row was written
-     - +21.01 (global route)
+     - clean ``make signoff`` of ``0f42e5b`` (clock input buffer beside the ``clk`` pin): tree step +24.3 ps (R15 +22.6), global route +21.01 ps with no overflow, detailed route 1 h 52 min (35.0 GB); routed base +5.6 ps at SS (R15 +12.3), the ECO stage swapped 15 cells to SLVT and read +11.8 ps in its own session; final stage, own checks and sign-off still running when this row was written, so no verdict and no hand-off check
+     - +5.6 (routed base, ECO stage's session)
      - 0
      - 
      - 0
