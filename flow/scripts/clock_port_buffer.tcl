@@ -47,6 +47,16 @@ foreach iterm $loads {
 [$buffer findITerm A] connect $port_net
 [$buffer findITerm Y] connect $buffered
 $port_net setDoNotTouch $port_touch
+# Its supply pins join VDD and VSS by the grid's connection rules, as for
+# every cell that a step after the grid adds (run R16's sign-off found
+# them on no net without this).
+global_connect
+foreach {pin net} {VDD VDD VSS VSS} {
+  set supply [[$buffer findITerm $pin] getNet]
+  if {$supply eq "NULL" || [$supply getName] ne $net} {
+    error "clock input buffer: $pin is not on $net"
+  }
+}
 
 # The buffer stands in the first row above the pin, centred on it, and the
 # placement is legalized around it.
