@@ -155,9 +155,10 @@ handoff-check:
 	exit $$status
 
 # The check must fail on a fast model whose clk to m_axis_tvalid is 100 ps
-# longer, on the abstract as ORFS writes it, which stops short of the
-# north edge, and on the slow corner's port slacks held to the fast
-# corner's sign-off.
+# longer (a difference of 90 to 199 ps, since the model and the session
+# may already differ by a few picoseconds: -99.8 ps on run R16's views),
+# on the abstract as ORFS writes it, which stops short of the north edge,
+# and on the slow corner's port slacks held to the fast corner's sign-off.
 HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
 
 handoff-check-selftest:
@@ -171,7 +172,7 @@ handoff-check-selftest:
 	    $(HANDOFF_CHECK_LIB) > $(HANDOFF_SELFTEST)/lib.log; then \
 	  echo "handoff-check passed a fast model with a slow clock-to-output"; exit 1; \
 	fi
-	grep -x 'FAIL  clk to m_axis_tvalid, setup (ps) *FF .* -1[0-9][0-9]\.[0-9]  +-$(HANDOFF_TOLERANCE_PS)' $(HANDOFF_SELFTEST)/lib.log
+	grep -E -x 'FAIL  clk to m_axis_tvalid, setup \(ps\) *FF .* -(9[0-9]|1[0-9][0-9])\.[0-9]  \+-$(HANDOFF_TOLERANCE_PS)' $(HANDOFF_SELFTEST)/lib.log
 	if HANDOFF_CHECK=$(HANDOFF_SELFTEST)/lef.rpt HANDOFF_LEF=$(HANDOFF_RESULTS)/royan_crf.lef \
 	    $(HANDOFF_CHECK_LEF) > $(HANDOFF_SELFTEST)/lef.log; then \
 	  echo "handoff-check passed obstructions short of the outline"; exit 1; \

@@ -121,13 +121,22 @@ foreach {item check option pattern late} $checks {
   set view [model_worst [dict get {setup max hold min} $check] $option $pattern]
   set reference [worst $bare $check $option $pattern $late]
   set signed [worst $signoff $check $option $pattern]
-  if {$view eq "" || $reference eq "" || $signed eq ""} {
+  if {$view eq "" || $reference eq ""} {
     row FAIL "$item (ps)" $corner [expr {$view eq "" ? "no path" : [format %.1f $view]}] \
       [expr {$reference eq "" ? "no path" : [format %.1f $reference]}] - "+-$tolerance"
     continue
   }
   compare "$item (ps)" $corner $view $reference -$tolerance $tolerance
-  note [format "sign-off %.1f ps, model less sign-off %+.1f ps" $signed [expr {$view - $signed}]]
+  # The sign-off's table keeps one path an endpoint, its worst, so a port
+  # whose endpoints all have a worse path from elsewhere has no row there
+  # (run R16 at FF: the hold paths from m_axis_tready). The figure is only
+  # a note; the session's own paths are the reference, and the SDC rows
+  # below hold the session to the sign-off's slacks.
+  if {$signed eq ""} {
+    note "sign-off: no endpoint's worst path [expr {$option eq "-from" ? "starts at" : "ends at"}] these ports at this corner"
+  } else {
+    note [format "sign-off %.1f ps, model less sign-off %+.1f ps" $signed [expr {$view - $signed}]]
+  }
 }
 
 finish
