@@ -566,6 +566,21 @@ extracted wires, in a flow variant of its own (``make flow-eco``, script
   removes the router's patches from the database it runs on: run R6
   extracted inside the ECO session and lost all 204,738 of them, which the
   sign-off then found as routing, DRC and GDS faults.
+- Clock trim, before any other change: while a register's late clock
+  arrival at the slow corner is more than ``ECO_SKEW_TARGET`` (20 ps) after
+  the mean of all registers, the buffer on that register's clock path
+  nearest the root whose registers all arrive at or after the mean changes
+  to its SLVT twin (same outline and pin shapes, so no wire changes). The
+  tree step balances its branches on estimated wires, and routed, lane 1's
+  branch came out late: in run R16 its gate's root buffer drove 14 branch
+  buffers over 178 um of wire, the far ones 15 ps after the near ones, and
+  the sign-off's port register skew (mode shift takes every register) was
+  26.0 ps at FF against the goal of 25. On R16's routed database the trim
+  changed two branch buffers of lane 1 (65 and 63 registers) and took the
+  latest register from 25.8 to 19.7 ps after the mean in the stage's
+  session; setup and hold in that session did not move (+11.8 and +3.7 ps
+  after the stage). The trimmed buffers count among the stage's SLVT
+  swaps.
 - Every cell on a path that misses setup at the slow corner by less than
   10 ps margin changes to the SLVT twin of its master, which has the same
   outline and pin shapes, pass by pass until no such path is left.

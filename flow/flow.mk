@@ -24,7 +24,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # stage runs, unchanged stages are kept and dated in order, and the first
 # changed stage and all after it are cleared.
 ECO_KNOBS = ECO_SETUP_MARGIN=10 ECO_HOLD_FLOOR=1 ECO_SLVT_TARGET=9 ECO_RECOVER_MARGIN=60 ECO_SLEW_FLOOR=92 \
-  ECO_SLEW_LOAD_SLACK=20
+  ECO_SLEW_LOAD_SLACK=20 ECO_SKEW_TARGET=20
 FLOW_STAGES = $(PYTHON) scripts/flow_stages.py --work $(FLOW_WORK) \
   --setting "DONT_USE_CELLS=$(FLOW_DONT_USE)" --setting "$(ECO_KNOBS)"
 

@@ -107,6 +107,120 @@ proc path_insts {path_end} {
   return $insts
 }
 
+# CLOCK TRIM
+# The tree step balances its branches on estimated wires. Routed, lane 1's
+# branch came out late: in run R16 at FF its registers' late arrivals ran
+# from 245.3 to 276.8 ps against a mean of 248.4 over all registers
+# (make report-clock-tree), because its gate's root buffer drives 14
+# branch buffers over 178 um of wire and the far ones get their edge 15 ps
+# after the near ones. The sign-off's port register skew, which in mode
+# shift takes every register, read 26.0 ps at FF against the goal of 25.
+# Here, on the routed wires, the latest register's clock path is sped up
+# one buffer at a time: the buffer nearest the root whose registers all
+# arrive at or after the mean changes to its SLVT twin, which keeps every
+# wire, until no register is more than ECO_SKEW_TARGET ps after the mean
+# (late arrival at the slow corner, the worst that this session reads).
+# Setup and hold of the steps below see the trimmed tree.
+proc trim_sinks_below {inst} {
+  set found {}
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set cell [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set out [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]
+    set net [[$cell findITerm $out] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found $iterm
+      } elseif {[string match BUF* $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        lappend pending $load
+      }
+    }
+  }
+  return $found
+}
+
+proc trim_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/CLK]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# The clock path of a register, from its leaf buffer up to the port
+proc trim_path {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq "NULL"} break
+    lappend cells $driver
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return $cells
+}
+
+set skew_target $::env(ECO_SKEW_TARGET)
+set trim_sinks {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend trim_sinks [$inst findITerm CLK]
+  }
+}
+set below [dict create]
+set trimmed {}
+for {set round 1} {$round <= 40} {incr round} {
+  # The slack report brings the timing up to date after the last swap.
+  report_worst_slack -max -digits 1
+  set arrivals [dict create]
+  set sum 0.0
+  foreach iterm $trim_sinks {
+    set arrival [trim_arrival $iterm]
+    dict set arrivals $iterm $arrival
+    set sum [expr {$sum + $arrival}]
+  }
+  set mean [expr {$sum / [llength $trim_sinks]}]
+  set latest ""
+  set late_max -1e30
+  dict for {iterm arrival} $arrivals {
+    if {$arrival > $late_max} { set late_max $arrival; set latest $iterm }
+  }
+  puts [format "ECO clock trim round %d: register mean %.1f ps, latest %.1f ps (+%.1f) at %s" \
+    $round $mean $late_max [expr {$late_max - $mean}] [[$latest getInst] getName]]
+  if {$late_max - $mean <= $skew_target} break
+  # The buffer nearest the root whose registers all arrive at or after the mean
+  set choice ""
+  foreach cell [trim_path $latest] {
+    if {![string match BUF* [[$cell getMaster] getName]]} continue
+    if {[slvt_twin [$cell getMaster]] eq ""} continue
+    if {![dict exists $below $cell]} { dict set below $cell [trim_sinks_below $cell] }
+    set early 1e30
+    foreach iterm [dict get $below $cell] {
+      set early [expr {min($early, [dict get $arrivals $iterm])}]
+    }
+    if {$early >= $mean} { set choice $cell }
+  }
+  if {$choice eq ""} {
+    puts "ECO clock trim: no buffer on the path of [[$latest getInst] getName] left to trim"
+    break
+  }
+  set touch [$choice isDoNotTouch]
+  $choice setDoNotTouch 0
+  swap_to $choice [slvt_twin [$choice getMaster]]
+  $choice setDoNotTouch $touch
+  lappend trimmed [$choice getName]
+  puts "ECO clock trim: [$choice getName] to [[$choice getMaster] getName], [llength [dict get $below $choice]] registers"
+}
+puts "ECO clock trim: [llength $trimmed] clock buffers to SLVT"
+eco_report trim
+
 # SETUP
 set setup_margin $::env(ECO_SETUP_MARGIN)
 for {set pass 1} {$pass <= 8} {incr pass} {
