@@ -280,15 +280,15 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 14,664 (sign-off figure)
      - :doc:`r15_release`
    * - R16
-     - clean ``make signoff`` of ``0f42e5b`` (clock input buffer beside the ``clk`` pin): tree step +24.3 ps (R15 +22.6), global route +21.01 ps with no overflow, detailed route 1 h 52 min (35.0 GB); routed base +5.6 ps at SS (R15 +12.3), the ECO stage swapped 15 cells to SLVT and read +11.8 ps in its own session; final stage, own checks and sign-off still running when this row was written, so no verdict and no hand-off check
-     - +5.6 (routed base, ECO stage's session)
+     - clean ``make signoff`` of ``0f42e5b`` (clock input buffer beside the ``clk`` pin): routed base +5.6 ps, 15 ECO swaps, own checks pass; sign-off stopped by the session's end after 22 checks passed and grid failed (the buffer's supply pins on no net, fixed in ``0d48a99``); port register skew 26.0 ps at FF against the goal of 25 (``--only clocks``); the ECO clock trim of ``928dfe9`` on its routed base took it to 22.8 ps; hand-off check 54 of 54 with ``454297b``
+     - +11.8 (sign-off tables)
      - 0
-     - 
+     - +3.7 at FF
      - 0
+     - router 0; sign-off routing 0; DRC not run
+     - 113,754
      - 
-     - 
-     - 
-     - :doc:`r15_release`
+     - :doc:`r16_candidate`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the
