@@ -290,6 +290,17 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 
      - :doc:`r16_candidate`
 
+   * - R17
+     - clean clone of ``0d48a99`` (clock input buffer's supply pins connected) to detailed route, moved to ``20bd15c`` for the ECO stage (clock trim: 2 lane 1 branch buffers to SLVT), final stage, own checks and full sign-off: SIGNOFF PASS, 27 checks, nine goals; port register skew 22.8 ps, register skew 33.9 ps at SS; not one clean run of one commit
+     - +11.8 (sign-off; routed base +5.6)
+     - 0
+     - +3.7 at FF
+     - 0
+     - router 0; sign-off routing 0; deck 0 (87 of 435 windows)
+     - 113,754
+     - 14,655 (sign-off figure)
+     - :doc:`r17_candidate`
+
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the
 difference to the estimate is in the back chain (dequantizer, both transform

@@ -22,13 +22,14 @@ stream (`m_axis_*`) leaves on the east edge, and `clk`, `rst_n` and the
 scan pins are on the south edge. The routed metal of the same run is in
 [doc/images/routed.png](doc/images/routed.png) (`make routed-picture`).
 
-## Status: release 1.0 signed off at commit `02540fc`; release 1.1's candidate `bb406a1` passes sign-off in one clean run (R15), not yet released: hand-off check
+## Status: release 1.0 signed off at commit `02540fc`; release 1.1's flow (main from `928dfe9` on) passes sign-off with its goals in run R17, not yet released: no clean run of one commit yet
 
 | version | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | `02540fc` | R8 | SIGNOFF PASS, 28 checks (29 with `--release`, record check 17 of 17) |
-| 1.1 | not released; candidate `bb406a1` | R15 | SIGNOFF PASS, 27 checks with the nine goals of 1.1, in one clean `make signoff` of that commit (record written, equal to R14's); hand-off check fails 13 of 54 rows on the same stage inputs (R14) |
-| 1.1 | not released; candidate `0f42e5b` (clock input buffer) | R16 | running: global route +21.01 ps, no overflow |
+| 1.1 | not released; candidate `bb406a1` | R15 | SIGNOFF PASS, 27 checks with the nine goals of 1.1, in one clean `make signoff` of that commit; hand-off check fails 13 of 54 rows on the same stage inputs (R14) |
+| 1.1 | not released; candidate `0f42e5b` (clock input buffer) | R16 | no verdict: sign-off stopped by the session's end with grid failed (the buffer's supply pins on no net) and port register skew at 26.0 ps (goal 25) |
+| 1.1 | not released; candidate `20bd15c` (supply fix `0d48a99`, ECO clock trim `928dfe9`) | R17 | SIGNOFF PASS, 27 checks with the nine goals; clean clone of `0d48a99` to detailed route, then moved to `20bd15c` for the ECO stage onwards, so not one clean run of one commit |
 
 Release 1.1's earlier candidates, each with a run record: R10 (`8480247`,
 SIGNOFF FAIL on hold, clock slew and port skew), R12 (FAIL on clock slew
@@ -51,54 +52,61 @@ and an ECO stage that also fixes hold and the slew of wire-limited nets
 targets are goals in [signoff/royan_crf.toml](signoff/royan_crf.toml) and
 limits of the own checks.
 
-Run R15 is `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone
-of `bb406a1` with an empty build folder, run once to its verdict
-([run record R15](runs/r15_release.rst)). It ends in **SIGNOFF PASS for
-`royan_crf`: 27 checks pass** in modes func and shift at SS, TT and FF,
-with the nine goals, and all own checks pass. It repeats R14 figure for
-figure (R14: `2c5bc7d` to detailed route, then `be5fa28`, whose stage
-inputs are those of `bb406a1`; [run record R14](runs/r14_release.rst)),
-and its `--record` is byte for byte [runs/signoff.csv](runs/signoff.csv).
-R15 took 4 h 45 min on the 15-core machine that ran it, shared with R16's
-first stages; the time varies with the machine and its load.
+Run R17 ([run record R17](runs/r17_candidate.rst)) is release 1.1's flow
+as main holds it. It started as `make signoff THREADS=8
+SIGNOFF_ARGS=--record` in a fresh clone of `0d48a99` with an empty build
+folder and ran to the end of detailed route there; its clone was then moved
+to `20bd15c`, whose flow differs only by the ECO stage's clock trim, and
+`make signoff` again kept synthesis to detailed route by their digests and
+redid the ECO stage, the final stage, the own checks and the sign-off. It
+ends in **SIGNOFF PASS for `royan_crf`: 27 checks pass** in modes func and
+shift at SS, TT and FF, with the locked limits and the nine goals of 1.1,
+and all own checks pass. Its `--record` is now
+[runs/signoff.csv](runs/signoff.csv). Release 1.1 is not named on it,
+because it is not one clean `make signoff` of one commit; that run of the
+candidate is the next step, and a run started in a fresh clone takes about
+five hours on the 15-core machine used here (R17's detailed route alone
+took 2 h 24 min beside other work; the time varies with the machine and
+its load).
 
-Release 1.1 is not yet released, because `make handoff-check` fails 13 of
-its 54 rows on these stage inputs (R14's views; the views were not made
-again on R15): the timing models' worst port slacks differ from the
-routed block's by 10.3 to 13.0 ps, against a tolerance of 10 ps. The
-cause is now traced (run record R15, "Hand-off views"): the `clk` port
-drives about 200 um of wire to the RAM trunk, the register tree's root
-and a gate branch's delay chain, which the model states as one lumped
-pin capacitance (25.2 fF on the tree's placement estimate), so the
-sign-off's `BUFx2` driver reads a later clock at the model's pin than at
-the block's. On R15's tree database, a `BUFx12` beside the pin brought
-the seven model rows at SS from 21 to 30 ps off to within 1.3 ps (8.1 ps
-on the output hold row). Commit `0f42e5b` adds that buffer to the tree
-step, and R16, its clean `make signoff`, was at detailed route when these
-notes were written. The SDC, LEF, GDS, SPEF and netlist rows pass.
+What R16 and R17 changed (run records R16 and R17):
 
-`signoff run signoff/royan_crf.toml -D flow=build/flow -D variant=eco -j 6
---release --out build/signoff/release` on R14's database (not run on R15) gave **SIGNOFF
-PASS with 28 checks**, among them the record check (19 of 19 items
-against runs/signoff.csv).
+- The clock input buffer `clkport_0` of `0f42e5b` was added after the
+  grid's last `global_connect`, and R16's sign-off failed the grid check
+  on its supply pins. `0d48a99` connects them where the buffer is made and
+  stops the step if they are on no net; R17's grid check passes.
+- R16's port register skew was 26.0 ps at FF (goal 25): lane 1's gate root
+  buffer drives 14 branch buffers over 178 um of wire, and the far ones
+  come 15 ps after the near ones on the routed wires. The ECO stage now
+  begins with a clock trim (doc/floorplan.rst, "Timing ECO"): two branch
+  buffers of lane 1 took their SLVT twins, no wire changed, and the port
+  register skew is 22.8 ps in R17 (R15 24.5 ps), register skew 33.9 ps at
+  SS (R15 39.1 ps).
+- The hand-off check failed one row on R16's views for want of a
+  sign-off figure that the sign-off's table does not keep (one path an
+  endpoint); `454297b` judges that row against the session's paths like
+  the others and says so. On R16's views the check passes 54 of 54 rows,
+  every model row within 7.4 ps (R14: 13 rows 10.3 to 13.0 ps off),
+  because the clock input buffer of `0f42e5b` took the `clk` port's 200 um
+  of wire out of the models' lumped pin capacitance.
 
-| item | 1.0 (R8) | 1.1 target | R12 | R13 (`af8bc09`) | R14 (`be5fa28`) and R15 (`bb406a1`) |
-|---|---|---|---|---|---|
-| setup at SS on the routed base, before the ECO stage | -15.3 ps | >= 0 ps (`make check-eco`) | -3.0 ps | +12.3 ps | +12.3 ps |
-| cells the ECO stage swaps to SLVT | 507 | <= 100 (`make check-eco`) | 15 | 1 | 1 |
-| sign-off setup at SS (`setup_slack_ns`) | +10.7 ps | >= +10 ps (goal) | +12.4 ps | +14.1 ps | +10.2 ps |
-| SLVT share of cells | 24.0% | <= 10% (`make check-vt-mix`) | 8.9% | 9.0% | 9.0% |
-| standard-cell leakage at TT (`leakage_power_mw` - 1.03) | 0.35 mW | reported (`cell_leakage_mw`, recorded) | 0.176 mW | 0.180 mW | 0.180 mW |
-| `clock_power_mw` at TT | 7.57 mW | <= 6.4 mW (goal) | 5.61 mW | 5.71 mW | 5.71 mW |
-| standard-cell power at TT (`power_mw - macro_power_mw`) | 24.18 mW | <= 23.0 mW (goal `cell_power_mw`) | 21.29 mW | 21.36 mW | 21.36 mW |
-| register skew at SS | 76.1 ps | <= 50 ps, aim 40 (`make report-clock-tree`) | 59.5 ps | 39.1 ps | 39.1 ps |
-| port register skew (`port_skew_ns`) | 43.0 ps | <= 25 ps (goal) | 31.1 ps | 24.5 ps | 24.5 ps |
-| cells named hold in the final netlist | 1,760 | <= 1,000 (`make report-cell-census`) | 695 | 840 | 840 |
-| hold (sign-off) | +5.2 ps at FF | >= 0 | +4.1 ps at FF | +8.3 ps at FF | +8.3 ps at FF |
-| clock-pin slew at TT (sign-off) | within 60 ps | <= 60 ps | 64.4 ps on 14 pins | 36.6 ps | 36.6 ps |
-| data-pin slew at FF (sign-off, Liberty 320 ps) | 251.2 ps | <= 320 ps | within | 326.9 ps on 7 pins | 317.3 ps |
-| function, latency, throughput | bit-exact, 57, 31.50 | unchanged | sign-off bench passes | bench 57 and 31.5, mutants 29 of 30 | bench 57 and 31.5, mutants 29 of 30, 18 of 20 control |
-| verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (clocks, goals) | SIGNOFF FAIL (electrical) | SIGNOFF PASS, 27 checks |
+| item | 1.0 (R8) | 1.1 target | R12 | R13 (`af8bc09`) | R14 (`be5fa28`) and R15 (`bb406a1`) | R17 (`20bd15c`) |
+|---|---|---|---|---|---|---|
+| setup at SS on the routed base, before the ECO stage | -15.3 ps | >= 0 ps (`make check-eco`) | -3.0 ps | +12.3 ps | +12.3 ps | +5.6 ps |
+| cells the ECO stage swaps to SLVT | 507 | <= 100 (`make check-eco`) | 15 | 1 | 1 | 17 (2 of them the clock trim's) |
+| sign-off setup at SS (`setup_slack_ns`) | +10.7 ps | >= +10 ps (goal) | +12.4 ps | +14.1 ps | +10.2 ps | +11.8 ps |
+| SLVT share of cells | 24.0% | <= 10% (`make check-vt-mix`) | 8.9% | 9.0% | 9.0% | 9.0% |
+| standard-cell leakage at TT (`leakage_power_mw` - 1.03) | 0.35 mW | reported (`cell_leakage_mw`, recorded) | 0.176 mW | 0.180 mW | 0.180 mW | 0.179 mW |
+| `clock_power_mw` at TT | 7.57 mW | <= 6.4 mW (goal) | 5.61 mW | 5.71 mW | 5.71 mW | 5.74 mW |
+| standard-cell power at TT (`power_mw - macro_power_mw`) | 24.18 mW | <= 23.0 mW (goal `cell_power_mw`) | 21.29 mW | 21.36 mW | 21.36 mW | 21.38 mW |
+| register skew at SS | 76.1 ps | <= 50 ps, aim 40 (`make report-clock-tree`) | 59.5 ps | 39.1 ps | 39.1 ps | 33.9 ps |
+| port register skew (`port_skew_ns`) | 43.0 ps | <= 25 ps (goal) | 31.1 ps | 24.5 ps | 24.5 ps | 22.8 ps |
+| cells named hold in the final netlist | 1,760 | <= 1,000 (`make report-cell-census`) | 695 | 840 | 840 | 738 |
+| hold (sign-off) | +5.2 ps at FF | >= 0 | +4.1 ps at FF | +8.3 ps at FF | +8.3 ps at FF | +3.7 ps at FF |
+| clock-pin slew at TT (sign-off) | within 60 ps | <= 60 ps | 64.4 ps on 14 pins | 36.6 ps | 36.6 ps | 35.8 ps (`clock_slew_ps`) |
+| data-pin slew at FF (sign-off, Liberty 320 ps) | 251.2 ps | <= 320 ps | within | 326.9 ps on 7 pins | 317.3 ps | within (electrical passes) |
+| function, latency, throughput | bit-exact, 57, 31.50 | unchanged | sign-off bench passes | bench 57 and 31.5, mutants 29 of 30 | bench 57 and 31.5, mutants 29 of 30, 18 of 20 control | bench 57 and 31.5, mutants 29 of 30, 18 of 20 control |
+| verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (clocks, goals) | SIGNOFF FAIL (electrical) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 27 checks (not one clean run) |
 
 What R13 and R14 changed, each read from the run before (run records
 R12, R13 and R14):
@@ -120,20 +128,22 @@ R12, R13 and R14):
   in R14, 317.3 ps. A net split with a new buffer, tried on R13's
   database, stopped in the detailed router with DRT-1231.
 
-Main's flow since `0f42e5b` differs from the candidate `bb406a1` by the
-clock input buffer alone; until R16 ends, no sign-off figure in this
-README comes from it.
-
-Open weaknesses of the 1.1 candidate: setup at SS is 0.2 ps over its goal,
-because the load swaps slowed the paths through that net (the cause, a
-net that the repairs at global route left unsplit, is still in the flow);
-the port skew is 0.5 ps under its goal; the clock-wire estimate's M7
-resistance and capacitance were judged on one database (R12); the group
-balance treats chain delays as additive, and chains put in together read a
-few picoseconds earlier (corrections leave up to 8 ps); the ECO stage's own
-timing report after its swaps reads -543.4 ps where the sign-off of the
-same database reads +10.2 ps, so the stage is judged by the sign-off and
-not by that report; the integration notes below still give release 1.0's
+Open weaknesses of the 1.1 candidate (R17): setup at SS is 1.8 ps over
+its goal and the routed base only 5.6 ps over 0 (R15: 12.3 ps), since
+the clock input buffer moved every arrival; hold at FF is +3.7 ps (R15
++8.3 ps) and its margin thin; the port register skew is 2.2 ps under its
+goal, and the clock trim reads the slow corner, where an SLVT buffer gains
+more than at FF (6.3 against 3.6 ps at the latest register); the trim
+works on the lane 1 branch's spread rather than its cause, a gate root
+buffer that drives 14 branch buffers over 178 um, which the tree step
+still builds; the clock-wire estimate's M7 resistance and capacitance were
+judged on one database (R12); the group balance treats chain delays as
+additive, and chains put in together read a few picoseconds earlier
+(corrections leave up to 8 ps); in R14 the ECO stage's own report after
+its swaps read -543.4 ps where the sign-off read +10.2 ps (R17's read
++11.8 ps, as the sign-off did), so the stage is judged by the sign-off;
+the hand-off views of R17 were still being made when these notes were
+written, and the integration notes below still give release 1.0's
 figures.
 
 `port_skew_ns` is the worst over both modes: with `scan_en` free in mode
