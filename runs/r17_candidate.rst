@@ -140,4 +140,27 @@ worst clock slew 35.8 ps; DRC 0 judged markers on the sampled windows.
 Hand-off views
 --------------
 
-HANDOFF_VERDICT
+``make handoff-links handoff-sdc handoff-models handoff-netlist
+HANDOFF_RUN=R17`` beside the sign-off (1 h), then ``make handoff-check``
+with the sign-off's tables: **HANDOFF CHECK PASS**, 54 of 54 rows
+(``runs/excerpts/r17_handoff_check.rpt``). Every timing model row is within
+7.4 ps of the session's own paths (tolerance 10 ps); the port slacks of
+both hand-off SDCs equal the sign-off's at every corner; the LEF matches
+the database's outline, pins and layers; the GDS, SPEF and netlists are
+the flow's and the sign-off's files.
+
+Release bars
+------------
+
+``signoff run signoff/royan_crf.toml -D flow=build/flow -D variant=eco -j 6
+--release --out build/signoff/release`` on the same database: **SIGNOFF
+PASS, 28 checks**, among them the record check (19 of 19 items against
+R17's own ``--record``); lock, frozen, antenna, rebuilt, levels and faults
+not applicable (the clone has no lock folder beside it).
+
+Not done on R17
+---------------
+
+The layout pictures were not redrawn (the README's is R14's placed
+database), and the integration notes were not rewritten with R17's
+figures.

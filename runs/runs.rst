@@ -291,7 +291,7 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - :doc:`r16_candidate`
 
    * - R17
-     - clean clone of ``0d48a99`` (clock input buffer's supply pins connected) to detailed route, moved to ``20bd15c`` for the ECO stage (clock trim: 2 lane 1 branch buffers to SLVT), final stage, own checks and full sign-off: SIGNOFF PASS, 27 checks, nine goals; port register skew 22.8 ps, register skew 33.9 ps at SS; not one clean run of one commit
+     - clean clone of ``0d48a99`` (clock input buffer's supply pins connected) to detailed route, moved to ``20bd15c`` for the ECO stage (clock trim: 2 lane 1 branch buffers to SLVT), final stage, own checks and full sign-off: SIGNOFF PASS, 27 checks, nine goals; port register skew 22.8 ps, register skew 33.9 ps at SS; ``--release`` 28 checks; hand-off check 54 of 54; not one clean run of one commit
      - +11.8 (sign-off; routed base +5.6)
      - 0
      - +3.7 at FF

@@ -62,7 +62,10 @@ redid the ECO stage, the final stage, the own checks and the sign-off. It
 ends in **SIGNOFF PASS for `royan_crf`: 27 checks pass** in modes func and
 shift at SS, TT and FF, with the locked limits and the nine goals of 1.1,
 and all own checks pass. Its `--record` is now
-[runs/signoff.csv](runs/signoff.csv). Release 1.1 is not named on it,
+[runs/signoff.csv](runs/signoff.csv). `make handoff-check` on R17's views
+passes 54 of 54 rows, every timing model row within 7.4 ps
+([excerpt](runs/excerpts/r17_handoff_check.rpt)). `signoff run ... --release` on R17's database passes 28 checks, the
+record check 19 of 19 among them. Release 1.1 is not named on it,
 because it is not one clean `make signoff` of one commit; that run of the
 candidate is the next step, and a run started in a fresh clone takes about
 five hours on the 15-core machine used here (R17's detailed route alone
@@ -142,9 +145,7 @@ additive, and chains put in together read a few picoseconds earlier
 (corrections leave up to 8 ps); in R14 the ECO stage's own report after
 its swaps read -543.4 ps where the sign-off read +10.2 ps (R17's read
 +11.8 ps, as the sign-off did), so the stage is judged by the sign-off;
-the hand-off views of R17 were still being made when these notes were
-written, and the integration notes below still give release 1.0's
-figures.
+the integration notes below still give release 1.0's figures.
 
 `port_skew_ns` is the worst over both modes: with `scan_en` free in mode
 shift (finding a), every register is a port register there.
