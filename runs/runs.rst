@@ -289,7 +289,6 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 113,754
      - 
      - :doc:`r16_candidate`
-
    * - R17
      - clean clone of ``0d48a99`` (clock input buffer's supply pins connected) to detailed route, moved to ``20bd15c`` for the ECO stage (clock trim: 2 lane 1 branch buffers to SLVT), final stage, own checks and full sign-off: SIGNOFF PASS, 27 checks, nine goals; port register skew 22.8 ps, register skew 33.9 ps at SS; ``--release`` 28 checks; hand-off check 54 of 54; not one clean run of one commit
      - +11.8 (sign-off; routed base +5.6)
@@ -300,6 +299,16 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 113,754
      - 14,655 (sign-off figure)
      - :doc:`r17_candidate`
+   * - R18
+     - clean ``make signoff`` of ``af487ab``, one commit from an empty build folder: SIGNOFF PASS, 27 checks, nine goals, every figure and path report equal to R17's; ``--release`` from the project's checkout PASS, 29 checks (lock 3 of 3, record 19 of 19); hand-off check 54 of 54; release 1.1
+     - +11.8 (sign-off; routed base +5.6)
+     - 0
+     - +3.7 at FF
+     - 0
+     - router 0; sign-off routing 0; deck 0 (87 of 435 windows)
+     - 113,754
+     - 14,655 (sign-off figure)
+     - :doc:`r18_release`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the
