@@ -10,31 +10,39 @@ the SS corner.
 
 ![Signed-off layout](doc/images/layout.png)
 
-Run R14's database (release 1.1's candidate, commit `be5fa28`, SIGNOFF
-PASS), drawn by `make layout-picture`. Cells are coloured by unit. From west to east they
-are the input, configuration and dispatch with the four parse lanes and the
-staging logic, the dequantizer and the row transform around the two staging
-RAMs, the column transform and the predictor, and the segment buffer and the
-output between the two rows of segment-buffer RAMs. Clock-tree cells are
-black and repair and port buffers grey. Each RAM is outlined in its hatched
-keep-out. The input stream (`s_axis_*`) enters on the west edge, the output
-stream (`m_axis_*`) leaves on the east edge, and `clk`, `rst_n` and the
-scan pins are on the south edge. The routed metal of the same run is in
-[doc/images/routed.png](doc/images/routed.png) (`make routed-picture`).
+Run R18's final database (release 1.1, commit `af487ab`, SIGNOFF PASS),
+drawn by `make layout-picture`. Cells are coloured by unit. From west to
+east they are the input, configuration and dispatch with the four parse
+lanes and the staging logic, the dequantizer and the row transform around
+the two staging RAMs, the column transform and the predictor, and the
+segment buffer and the output between the two rows of segment-buffer RAMs.
+Clock-tree cells are black and repair and port buffers grey. Each RAM is
+outlined in its hatched keep-out. The input stream (`s_axis_*`) enters on
+the west edge, the output stream (`m_axis_*`) leaves on the east edge, and
+`clk`, `rst_n` and the scan pins are on the south edge. The routed metal
+of the same run is in [doc/images/routed.png](doc/images/routed.png)
+(`make routed-picture`).
 
-## Status: release 1.0 signed off at commit `02540fc`; release 1.1's flow (main from `928dfe9` on) passes sign-off with its goals in run R17, not yet released: no clean run of one commit yet
+## Status: release 1.1 signed off at commit `af487ab` (run R18); release 1.0 at `02540fc` (run R8)
 
 | version | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | `02540fc` | R8 | SIGNOFF PASS, 28 checks (29 with `--release`, record check 17 of 17) |
-| 1.1 | not released; candidate `bb406a1` | R15 | SIGNOFF PASS, 27 checks with the nine goals of 1.1, in one clean `make signoff` of that commit; hand-off check fails 13 of 54 rows on the same stage inputs (R14) |
-| 1.1 | not released; candidate `0f42e5b` (clock input buffer) | R16 | no verdict: sign-off stopped by the session's end with grid failed (the buffer's supply pins on no net) and port register skew at 26.0 ps (goal 25) |
-| 1.1 | not released; candidate `20bd15c` (supply fix `0d48a99`, ECO clock trim `928dfe9`) | R17 | SIGNOFF PASS, 27 checks with the nine goals; clean clone of `0d48a99` to detailed route, then moved to `20bd15c` for the ECO stage onwards, so not one clean run of one commit |
+| 1.1 | `af487ab` | R18 | SIGNOFF PASS, 27 checks with the nine goals of 1.1 (29 with `--release`: lock 3 of 3, record 19 of 19); hand-off check 54 of 54 |
 
-Release 1.1's earlier candidates, each with a run record: R10 (`8480247`,
-SIGNOFF FAIL on hold, clock slew and port skew), R12 (FAIL on clock slew
-at TT and port skew) and R13 (`af8bc09`, FAIL on the slew of one data net
-at FF alone).
+Release 1.1 is commit `af487ab`: its checkout rebuilds it with `make
+signoff`. The commits after it add the release's record, pictures,
+excerpts and documents, and change no input of the flow or the sign-off.
+
+Release 1.1's candidates before it, each with a run record: R10
+(`8480247`, SIGNOFF FAIL on hold, clock slew and port skew), R12 (FAIL on
+clock slew at TT and port skew), R13 (`af8bc09`, FAIL on the slew of one
+data net at FF alone), R14 (`be5fa28`, PASS, but not one clean run, and
+the hand-off check failed 13 of 54 rows), R15 (`bb406a1`, PASS in one
+clean run; the same hand-off misses), R16 (`0f42e5b`, stopped with grid
+failed on the clock input buffer's supply pins and port skew at 26.0 ps)
+and R17 (`20bd15c`, PASS, hand-off 54 of 54, but moved from `0d48a99` to
+`20bd15c` at the ECO stage, so not one clean run).
 
 ### Release 1.1
 
@@ -46,128 +54,131 @@ address. Its flow changes are the clock tree (LVT `BUFx6f` leaves and no
 dummy loads; the RAMs on a clock branch of their own; measured buffer
 chains in front of the clock gates' branches and of the ungated branch's
 groups of leaves; leaf and branch splits; a buffer beside each clock gate
-on a long wire), Vt recovery after the tree, hold repair with delay cells,
-and an ECO stage that also fixes hold and the slew of wire-limited nets
+on a long wire; a buffer beside the `clk` pin), Vt recovery after the
+tree, hold repair with delay cells, and an ECO stage that trims the
+clock's late branches and fixes hold and the slew of wire-limited nets
 ([doc/floorplan.rst](doc/floorplan.rst), "Clocks" and "Timing ECO"). Its
 targets are goals in [signoff/royan_crf.toml](signoff/royan_crf.toml) and
 limits of the own checks.
 
-Run R17 ([run record R17](runs/r17_candidate.rst)) is release 1.1's flow
-as main holds it. It started as `make signoff THREADS=8
-SIGNOFF_ARGS=--record` in a fresh clone of `0d48a99` with an empty build
-folder and ran to the end of detailed route there; its clone was then moved
-to `20bd15c`, whose flow differs only by the ECO stage's clock trim, and
-`make signoff` again kept synthesis to detailed route by their digests and
-redid the ECO stage, the final stage, the own checks and the sign-off. It
-ends in **SIGNOFF PASS for `royan_crf`: 27 checks pass** in modes func and
-shift at SS, TT and FF, with the locked limits and the nine goals of 1.1,
-and all own checks pass. Its `--record` is now
-[runs/signoff.csv](runs/signoff.csv). `make handoff-check` on R17's views
-passes 54 of 54 rows, every timing model row within 7.4 ps
-([excerpt](runs/excerpts/r17_handoff_check.rpt)). `signoff run ... --release` on R17's database passes 28 checks, the
-record check 19 of 19 among them. Release 1.1 is not named on it,
-because it is not one clean `make signoff` of one commit; that run of the
-candidate is the next step, and a run started in a fresh clone takes about
-five hours on the 15-core machine used here (R17's detailed route alone
-took 2 h 24 min beside other work; the time varies with the machine and
-its load).
+Run R18 ([run record R18](runs/r18_release.rst)) is
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone of
+`af487ab` with an empty build folder, started once and left to its
+verdict. It ends in **SIGNOFF PASS for `royan_crf`: 27 checks pass** in
+modes func and shift at SS, TT and FF, with the locked limits and the nine
+goals of 1.1, and every own check passes. Its `--record` is
+[runs/signoff.csv](runs/signoff.csv), byte for byte R17's. On the same
+database `signoff run signoff/royan_crf.toml -D flow=<R18's build>/flow
+-D variant=eco --release`, run from the project's checkout beside the
+locked files, passes 29 checks, the lock check (3 of 3) and the record
+check (19 of 19) among them
+([status lines](runs/excerpts/r18_release.txt)), and `make handoff-check` on its views passes 54 of 54 rows, every
+timing model row within 7.4 ps of the block
+([excerpt](runs/excerpts/r18_handoff_check.rpt)). It took 2 h 31 min on
+the 15-core machine used here (detailed route 62 min, peak 35.2 GB, with nothing else running); the time
+varies with the machine and its load, so plan a release run for five
+hours.
 
-What R16 and R17 changed (run records R16 and R17):
+| item | 1.0 (R8) | 1.1 target | 1.1 (R18) |
+|---|---|---|---|
+| setup at SS on the routed base, before the ECO stage | -15.3 ps | >= 0 ps (`make check-eco`) | +5.6 ps |
+| cells the ECO stage swaps to SLVT | 507 | <= 100 (`make check-eco`) | 17 (2 of them the clock trim's) |
+| sign-off setup at SS (`setup_slack_ns`) | +10.7 ps | >= +10 ps (goal) | +11.8 ps |
+| SLVT share of cells | 24.0% | <= 10% (`make check-vt-mix`) | 9.0% |
+| standard-cell leakage at TT (`cell_leakage_mw`) | 0.35 mW | reported (recorded) | 0.179 mW |
+| `clock_power_mw` at TT | 7.57 mW | <= 6.4 mW (goal) | 5.74 mW |
+| standard-cell power at TT (`power_mw - macro_power_mw`) | 24.18 mW | <= 23.0 mW (goal `cell_power_mw`) | 21.38 mW |
+| register skew at SS | 76.1 ps | <= 50 ps, aim 40 (`make report-clock-tree`) | 33.9 ps |
+| port register skew (`port_skew_ns`) | 43.0 ps | <= 25 ps (goal) | 22.8 ps |
+| cells named hold in the final netlist | 1,760 | <= 1,000 (`make report-cell-census`) | 738 |
+| hold (sign-off) | +5.2 ps at FF | >= 0 | +3.7 ps at FF |
+| clock-pin slew at TT (sign-off) | within 60 ps | <= 60 ps | 35.8 ps (`clock_slew_ps`) |
+| function, latency, throughput | bit-exact, 57, 31.50 | unchanged | bench 57 and 31.5; mutants 29 of 30, 18 of 20 control |
+| verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 27 checks |
 
-- The clock input buffer `clkport_0` of `0f42e5b` was added after the
-  grid's last `global_connect`, and R16's sign-off failed the grid check
-  on its supply pins. `0d48a99` connects them where the buffer is made and
-  stops the step if they are on no net; R17's grid check passes.
-- R16's port register skew was 26.0 ps at FF (goal 25): lane 1's gate root
-  buffer drives 14 branch buffers over 178 um of wire, and the far ones
-  come 15 ps after the near ones on the routed wires. The ECO stage now
-  begins with a clock trim (doc/floorplan.rst, "Timing ECO"): two branch
-  buffers of lane 1 took their SLVT twins, no wire changed, and the port
-  register skew is 22.8 ps in R17 (R15 24.5 ps), register skew 33.9 ps at
-  SS (R15 39.1 ps).
-- The hand-off check failed one row on R16's views for want of a
-  sign-off figure that the sign-off's table does not keep (one path an
-  endpoint); `454297b` judges that row against the session's paths like
-  the others and says so. On R16's views the check passes 54 of 54 rows,
-  every model row within 7.4 ps (R14: 13 rows 10.3 to 13.0 ps off),
-  because the clock input buffer of `0f42e5b` took the `clk` port's 200 um
-  of wire out of the models' lumped pin capacitance.
+The path to these figures, run by run, is in the run records R9 to R17
+and the [run table](runs/runs.rst). The last three changes, each read from
+the run before: the clock input buffer beside the `clk` pin took the
+port's 200 um of wire out of the timing models' lumped pin capacitance
+(R14's hand-off check: 13 model rows 10.3 to 13.0 ps off; R17's: all
+within 7.4 ps); its supply pins are connected where it is made (R16's
+grid check failed on them); and the ECO stage's clock trim gives the
+SLVT twin to the buffer nearest the root whose registers all arrive more
+than 20 ps after the mean (R16's port register skew was 26.0 ps at FF
+from lane 1's late branch; two buffers, 22.8 ps in R17 and R18).
 
-| item | 1.0 (R8) | 1.1 target | R12 | R13 (`af8bc09`) | R14 (`be5fa28`) and R15 (`bb406a1`) | R17 (`20bd15c`) |
-|---|---|---|---|---|---|---|
-| setup at SS on the routed base, before the ECO stage | -15.3 ps | >= 0 ps (`make check-eco`) | -3.0 ps | +12.3 ps | +12.3 ps | +5.6 ps |
-| cells the ECO stage swaps to SLVT | 507 | <= 100 (`make check-eco`) | 15 | 1 | 1 | 17 (2 of them the clock trim's) |
-| sign-off setup at SS (`setup_slack_ns`) | +10.7 ps | >= +10 ps (goal) | +12.4 ps | +14.1 ps | +10.2 ps | +11.8 ps |
-| SLVT share of cells | 24.0% | <= 10% (`make check-vt-mix`) | 8.9% | 9.0% | 9.0% | 9.0% |
-| standard-cell leakage at TT (`leakage_power_mw` - 1.03) | 0.35 mW | reported (`cell_leakage_mw`, recorded) | 0.176 mW | 0.180 mW | 0.180 mW | 0.179 mW |
-| `clock_power_mw` at TT | 7.57 mW | <= 6.4 mW (goal) | 5.61 mW | 5.71 mW | 5.71 mW | 5.74 mW |
-| standard-cell power at TT (`power_mw - macro_power_mw`) | 24.18 mW | <= 23.0 mW (goal `cell_power_mw`) | 21.29 mW | 21.36 mW | 21.36 mW | 21.38 mW |
-| register skew at SS | 76.1 ps | <= 50 ps, aim 40 (`make report-clock-tree`) | 59.5 ps | 39.1 ps | 39.1 ps | 33.9 ps |
-| port register skew (`port_skew_ns`) | 43.0 ps | <= 25 ps (goal) | 31.1 ps | 24.5 ps | 24.5 ps | 22.8 ps |
-| cells named hold in the final netlist | 1,760 | <= 1,000 (`make report-cell-census`) | 695 | 840 | 840 | 738 |
-| hold (sign-off) | +5.2 ps at FF | >= 0 | +4.1 ps at FF | +8.3 ps at FF | +8.3 ps at FF | +3.7 ps at FF |
-| clock-pin slew at TT (sign-off) | within 60 ps | <= 60 ps | 64.4 ps on 14 pins | 36.6 ps | 36.6 ps | 35.8 ps (`clock_slew_ps`) |
-| data-pin slew at FF (sign-off, Liberty 320 ps) | 251.2 ps | <= 320 ps | within | 326.9 ps on 7 pins | 317.3 ps | within (electrical passes) |
-| function, latency, throughput | bit-exact, 57, 31.50 | unchanged | sign-off bench passes | bench 57 and 31.5, mutants 29 of 30 | bench 57 and 31.5, mutants 29 of 30, 18 of 20 control | bench 57 and 31.5, mutants 29 of 30, 18 of 20 control |
-| verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (clocks, goals) | SIGNOFF FAIL (electrical) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 27 checks (not one clean run) |
-
-What R13 and R14 changed, each read from the run before (run records
-R12, R13 and R14):
-
-- R12's register skew (59.5 ps) came from lane 1's clock gate on a 155 um
-  leaf wire, read 12 ps late by the M5 clock-wire estimate, and from the
-  ungated branch's groups of leaves, 25 to 45 ps apart under buffers that
-  drove 8 to 20 leaf buffers. The tree step now judges arrivals with M7's
-  wire RC, puts a buffer beside each clock gate on a long wire, measures a
-  choice of buffer chains in front of each branch and each group, and
-  splits buffers with more than 8 leaf buffers: register skew 39.1 ps at
-  SS (aim 40; five earlier runs, R5 to R12, missed 50 ps), port skew 24.5 ps,
-  clock-pin slew 36.6 ps, and global route at +20.7 ps before detailed
-  routing.
-- R13 failed only on the slew of 7 pins of one placement buffer's net at
-  FF (326.9 ps against 320): 143 um of wire on 43 pins, 10 ps at the
-  driver. The ECO stage now changes the loads of such a net to their RVT
-  twins (less input capacitance) where their setup slack allows: 15 loads
-  in R14, 317.3 ps. A net split with a new buffer, tried on R13's
-  database, stopped in the detailed router with DRT-1231.
-
-Open weaknesses of the 1.1 candidate (R17): setup at SS is 1.8 ps over
-its goal and the routed base only 5.6 ps over 0 (R15: 12.3 ps), since
-the clock input buffer moved every arrival; hold at FF is +3.7 ps (R15
-+8.3 ps) and its margin thin; the port register skew is 2.2 ps under its
-goal, and the clock trim reads the slow corner, where an SLVT buffer gains
-more than at FF (6.3 against 3.6 ps at the latest register); the trim
-works on the lane 1 branch's spread rather than its cause, a gate root
-buffer that drives 14 branch buffers over 178 um, which the tree step
-still builds; the clock-wire estimate's M7 resistance and capacitance were
-judged on one database (R12); the group balance treats chain delays as
-additive, and chains put in together read a few picoseconds earlier
-(corrections leave up to 8 ps); in R14 the ECO stage's own report after
-its swaps read -543.4 ps where the sign-off read +10.2 ps (R17's read
-+11.8 ps, as the sign-off did), so the stage is judged by the sign-off;
-the integration notes below still give release 1.0's figures.
+Open weaknesses of release 1.1 (R18), none of them a failing check: setup
+at SS is 1.8 ps over its goal and the routed base only 5.6 ps over 0
+(R15: 12.3 ps), since the clock input buffer moved every arrival; hold at
+FF is +3.7 ps (R15 +8.3 ps), thin for a block that may be timed flat in
+the chip; the port register skew is 2.2 ps under its goal, and the clock
+trim reads the slow corner, where an SLVT buffer gains more than at FF
+(6.3 against 3.6 ps at the latest register); the trim works on the lane
+1 branch's spread rather than its cause, a gate root buffer that drives
+14 branch buffers over 178 um, which the tree step still builds; the
+clock-wire estimate's M7 resistance and capacitance were judged on one
+database (R12); the group balance treats chain delays as additive, and
+chains put in together read a few picoseconds earlier (corrections leave
+up to 8 ps); in R14 the ECO stage's own report after its swaps read
+-543.4 ps where the sign-off read +10.2 ps (R17's and R18's read +11.8 ps,
+as the sign-off did), so the stage is judged by the sign-off; the timing
+models carry no OCV derate and only the late clock-to-output
+([doc/integration.rst](doc/integration.rst)).
 
 `port_skew_ns` is the worst over both modes: with `scan_en` free in mode
 shift (finding a), every register is a port register there.
 
-On the 15-core machine that ran it, R14 took 1 h 58 min from the clean
-clone to the end of detailed route at 8 threads (detailed route about 59
-minutes, beside CI runs), and the ECO stage, final stage, own checks and
-sign-off 33 minutes more; R13 took 2 h 17 min to the end of its own checks.
-The time varies with the machine and its load. Two detailed routes of
-35 GB each do not fit in its 48 GB together.
+Two detailed routes of 35 GB each do not fit in the machine's 48 GB
+together.
 
 Findings on release 1.0, each fixed on main:
 
 - a. `scan_en` is timed: mode shift leaves it free with its 5 ns budget, so
   its setup and hold to the scan flops and the 11 clock-gate test enables
   are timed at 10 ns (on R8's database: setup +2,105 ps at SS, hold
-  +22.8 ps at FF; in R14 mode shift's worst setup over all its paths, `scan_en`'s among them, is +1,391.8 ps at
-  SS and its worst hold +8.3 ps at FF). See doc/floorplan.rst, "Timing of
+  +22.8 ps at FF; in R18 mode shift's worst setup, +1,505.2 ps at SS, and its worst hold at TT, +13.6 ps, are paths from `scan_en`). See doc/floorplan.rst, "Timing of
   `scan_en`".
-- b. The picture above is the layout of R14's final database with units
-  coloured, RAMs outlined and pin edges named (`make layout-picture`).
+- b. The picture above is the layout of R18's final database, the release
+  database of 1.1, with units coloured, RAMs outlined and pin edges named
+  (`make layout-picture`); the routed metal is redrawn from R18's GDS.
 - c. The table of releases above, and the run time as measured.
+
+Figures of release 1.1, from R18 (commit `af487ab`) unless a row names
+another run; run records are in [runs/](runs/runs.rst), report excerpts in
+[runs/excerpts/](runs/excerpts) (`r18_*`); release 1.1's record is
+runs/signoff.csv. The outline is release 1.0's: die 288.144 x 147.96 um,
+core 281.664 x 141.48 um (39,851 um2, 524 rows, aspect 1.991).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, setup at SS with OCV | 943 ps, slack >= 0 | +11.8 ps at SS (routed base before the ECO stage: +5.6 ps); +178.3 ps TT, +243.0 ps FF | R18, `make signoff` |
+| hold | slack >= 0 | +18.6 ps SS, +13.6 ps TT, +3.7 ps FF over both modes; `s_axis_tdata` +58.0 ps SS, +16.1 ps FF | R18 |
+| throughput | at most 31.5 cycles per 8x8 area | 31.50 | bench `workload` in R18's sign-off |
+| latency | at most 64 cycles, identical for every segment | 57, spread 0 cycles over the segments of the sustained run | bench in R18's sign-off; per-segment [list](runs/latency_segments.rst) from R8 |
+| parse lanes | one symbol per cycle, no exception | single-cycle loop, no exception in either SDC; loop slack 160.8 to 250.9 ps at SS, extracted | R18, `make report-lane-loops` |
+| SLVT share | at most 25% of cells | 9.0% of 113,754 cells (own limit of 1.1: 10%) | R18, `make check-vt-mix` |
+| outline | 2:1 rectangle, 54% starting utilization | core 281.664 x 141.48 um (1.991:1), 53.08% at floorplan; die 42,634 um2 (goal at most 42,634) | R18, `make check-floorplan` |
+| cells | about 50,000 (estimate) | 112,886 synthesized, 113,754 placed and routed (fill and taps aside) | R18 |
+| RAMs | two 64x256, six 256x64 | 7,326 um2 of RAMs, all eight placed | R18 |
+| modes | func and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +1,505.2 ps at SS (from `scan_en`); hold as above | R18 |
+| scan | 8 chains, about equal | 8 chains of 1,075 to 1,076 flops (8,601); the shift simulation passes on the final netlist | R18, `make scan-sim` |
+| clock tree | one tree from `clk`, skew and insertion reported | register late arrival 390.7 to 424.6 ps at SS, skew 33.9 ps (36.3 ps at FF); RAMs 292.8 to 365.4 ps, early on purpose; 738 hold cells | R18, `make report-clock-tree`, `make report-cell-census` |
+| reset | no control output unknown after reset | passes (four-state Icarus run) | R18, `make reset-x` |
+| static IR drop | at most 3% per rail | VDD 1.899% (13.3 mV), VSS 1.494% (10.5 mV) | R18 |
+| power | reported | 58.69 mW at TT on the workload run, 37.31 mW of it in the RAMs; clock 5.74 mW, standard-cell leakage 0.179 mW | R18 |
+| DRC, LVS | clean | router and sign-off routing check 0 violations; deck 0 markers in judged rules on 87 of 435 windows (28,706 in 16 rules that stock blocks break too, not judged); LVS trace passes | R18 |
+| slew | Liberty limits | 0 pins over; worst 318.1 ps at SS, 289 ps at FF (limit 320 ps); clock pins 35.8 ps at TT (limit 60) | R18 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 (see doc/verification.rst) | R18 |
+| coverage | 90% lines and branches | 100% lines, 99.7% branches | R18 |
+| logic sign-off | netlist equal to synthesis and RTL | size, structure, crossings, equiv, gatesim, rtl pass | R18 |
+
+Further weaknesses of release 1.1, none of them a failing check: the worst
+data-pin slew at SS is 318.1 ps against 320; the DRC deck runs on 87
+sampled windows of 435, which leave the RAMs and most edge windows out;
+the rtl proof leaves 10 of 27,275 compare points (predictor `mean`) to
+random cycles; the RAMs have typical-only views, so figures that touch
+them are estimates; the cell count is 2.3 times the 50,000 estimate.
+
 
 ### Release 1.0
 
@@ -184,8 +195,8 @@ pass. `signoff run signoff/royan_crf.toml -D flow=build/flow -D
 variant=eco --release` on the same database then gave **SIGNOFF PASS with
 29 checks**, among them the record check, which compares its figures with
 runs/signoff.csv as it stood at `02540fc`, the record that R8's `make
-signoff` wrote with `--record`; main's runs/signoff.csv is now R14's
-record. Nothing was pending.
+signoff` wrote with `--record`; main's runs/signoff.csv is now release
+1.1's record (written by R17 and again, byte for byte, by R18). Nothing was pending.
 Release 1.0 is commit `02540fc`; the commits after it up to `4e47989` add
 documents, records and two reports (`make report-port-hold-grt`,
 `scripts/drc_windows.py`) and change no input of the flow or the sign-off.
@@ -243,7 +254,9 @@ rows, aspect 1.991), 53.44% utilization at floorplan.
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | R8 |
 | logic sign-off | netlist equal to synthesis and RTL | size, structure, crossings, equiv, gatesim, rtl pass | R8 |
 
-Open weaknesses, none of them a failing check: register skew is 76.1 ps at
+Open weaknesses of release 1.0, none of them a failing check (release
+1.1 mends the first two and the setup's dependence on the ECO stage):
+register skew is 76.1 ps at
 SS, far from the 40 ps aimed at (three attempts, run records R5 and R6);
 the input-port registers sit 43.0 ps after the mean, 4.2 ps under the
 sign-off's 47.2 ps port-skew limit; the tree step sets the RAM clocks on
@@ -265,7 +278,8 @@ cell count is 2.3 times the 50,000 estimate.
 CI (`.ci/run`, which calls `make ci THREADS=8`) took 9 min 38 s on a clean
 clone of commit `abe6555` with an empty HOME, a bare environment and the
 machine's 15 cores to itself (9 min 54 s for `c10be00`); `make ci THREADS=3` on the release commit
-`02540fc` took 12 min 7 s beside run R8. Synthesis (about 4 min) and global
+`02540fc` took 12 min 7 s beside run R8, and on `928dfe9` 26 min 33 s
+beside a detailed route. Synthesis (about 4 min) and global
 placement (about 2 min) are most of it, with the function checks beside
 them.
 
