@@ -5,24 +5,23 @@ Royan-CRF is delivered as one hard block on ASAP7. Both decoder cores of the
 SoC instantiate the same block, from the same views. These notes give what
 the chip integration must provide and what it can rely on.
 
-Release 1.1's candidate (run R14, commit ``be5fa28``) is not released, and
-the figures below are still release 1.0's. On R14's database ``make
-handoff-views`` ran in full and ``make handoff-check`` failed 13 of its 54
-rows: the timing models' worst port slacks lie 10.3 to 13.0 ps from the
-routed block's, against a tolerance of 10 ps (run record R14, "Hand-off
-views"). R14's own figures: latency 57 cycles on every segment; mean
-register clock arrival 396.5 ps at SS, 290.2 ps at TT and 231.5 ps at FF
-(sign-off); register late arrival 408.0 to 447.1 ps at SS and 235.9 to
-273.9 ps at FF, RAMs 319.4 to 387.3 ps at SS (``make report-clock-tree``);
-58.67 mW at TT on the workload run, 37.31 mW of it in the RAMs; static
-IR drop 1.899% (13.3 mV) on the worse rail, with the same feed points; 8 scan chains of 1,075 flops (chains 0 to 6) and 1,076
-(chain 7) in ``make scan-sim``. Figures are from
-run R8, the release run: the clean rebuild of commit ``02540fc`` by ``make
-signoff``, which ends in SIGNOFF PASS, and its full sign-off (run record
-"R8: release rebuild with the input hold margin"). ``make handoff
-HANDOFF_RUN=R8`` ran in full in the same clean checkout after ``make
-signoff``, reused every flow stage, and took 24 minutes beside the
-sign-off's ``--release`` run.
+The figures below are release 1.1's, from run R18: the clean rebuild of
+commit ``af487ab`` by ``make signoff``, which ends in SIGNOFF PASS, and its
+full sign-off (run record "R18: release 1.1"). ``make handoff-links
+handoff-sdc handoff-models handoff-netlist HANDOFF_RUN=R18`` wrote the
+views in the same clean checkout from R18's final database, beside the
+sign-off, and ``make handoff-check`` then ran against R18's sign-off.
+Release 1.0's figures are in run record R8 and in this file at commit
+``02540fc``.
+
+Against release 1.0, the block keeps its function, ports, pin places,
+outline, RAMs, clock, supply straps and port budgets. What changes for the
+chip: the ``clk`` pin drives one clock input buffer instead of 200 um of
+wire, so the port's load and slew are smaller; the clock insertion delay is
+27.7 ps longer at SS (the sign-off's mean register arrival, 378.3 against
+350.6 ps) and the register skew less than half (33.9 against 76.1 ps); the
+scan chains are 1,075 and 1,076 flops long; and the timing models come within 7.4 ps
+of the block at every port (release 1.0's within 8.7 ps).
 
 Hand-off views
 --------------
@@ -62,15 +61,19 @@ OpenROAD session with its corner alone, because with several corners loaded
 the fast model takes the slow clock-to-output. The models are written
 without a driver on the ports, so that the driver's delay on ``clk`` is not
 counted into every arc. Instead, each input is given the slew that the
-sign-off's ``BUFx2`` driver gives it. On ``clk`` that is 108.6 ps rising and
-81.4 ps falling at SS, 71.7 and 59.0 ps at TT, and 52.0 and 45.5 ps at FF.
+sign-off's ``BUFx2`` driver gives it. On ``clk``, which drives one clock
+input buffer, that is 24.8 ps rising and 20.2 ps falling at SS, 16.7 and
+14.4 ps at TT, and 12.5 and 11.3 ps at FF (release 1.0: 108.6 and 81.4 ps
+at SS, with 200 um of wire on the pin).
 
 The models have no OCV derate, and each clock-to-output arc is the late
 one. A chip that times the block by its model must therefore apply its own
 derates to the model's arcs and keep a margin at the block's ports. Timed
-without derates, the model's setup and hold slacks at the ports were 9 to
-44 ps better than the sign-off's, and its hold slack at ``m_axis_tvalid``
-40 to 68 ps better (table below). The netlist and SPEF with the hand-off
+without derates, the model's setup slacks at the ports and its hold slack
+at ``s_axis_tdata`` were 15.1 to 38.7 ps better than the sign-off's, its
+hold slack at ``m_axis_tvalid`` 31.1 to 55.5 ps better, and its hold slack
+at ``m_axis_tready`` 10.3 ps worse at SS and 6.1 ps worse at TT (run R18,
+table below). The netlist and SPEF with the hand-off
 SDCs give the sign-off's port slacks.
 
 Outline and pins
@@ -135,52 +138,72 @@ The sign-off's IR analysis feeds each rail where the chip's M8 straps are
 assumed to cross the block: the straps of each rail 30 um apart,
 VDD from y = 7.5 um and VSS from y = 22.5 um above the south edge, which
 gives 70 VDD and 75 VSS feed points (``make ir-sources`` writes them from the floorplan). The drop
-inside the block was then 1.916% on VDD (13.4 mV) and 1.495% on VSS
-(10.5 mV) in run R8, with the RAMs counted at 1.5 mW for each 256x64 and
+inside the block was then 1.899% on VDD (13.3 mV) and 1.494% on VSS
+(10.5 mV) in run R18 (R8: 1.916% and 1.495%), with the RAMs counted at 1.5 mW for each 256x64 and
 2.0 mW for each 64x256, accessed every cycle. The specification's 3% limit
 is therefore met only with that feed or a denser one. A sparser M8 grid
 moves the feed points apart and raises the block's drop.
 
 The chip's own drop, from its bumps to the M8 straps over the block, adds to
 the block's. In a hierarchy the 3% limit per rail is shared between the
-levels: with the block's 1.92% on VDD, the chip's grid may lose at most
-1.08% (7.6 mV) of the supply down to the crossing points, or the block's
+levels: with the block's 1.90% on VDD, the chip's grid may lose at most
+1.10% (7.7 mV) of the supply down to the crossing points, or the block's
 share must be set lower and the block closed again.
 
 Clock
 -----
 
-``clk`` enters at the south edge and drives one tree of ``BUFx12`` cells,
-with a clock gate above each unit. The chip's tree must allow for the
+``clk`` enters at the south edge and drives one clock input buffer
+(``BUFx12``) in the first row above its pin. That buffer drives the
+register tree (``BUFx12`` root and trunk, LVT ``BUFx6f`` leaves, a clock
+gate above each unit, 11 in all) and a branch of its own for the eight
+RAMs (doc/floorplan.rst, "Clocks"). The ``clk`` pin's load is that
+buffer's input and a short wire. The chip's tree must allow for the
 block's insertion delay. The figures below are the rising edge's arrival at
-the block's 8,556 registers and 8 RAMs, from the clock source, counted with
-the sign-off's ``BUFx2`` driver on the ``clk`` pin (run R8, ``make
-report-clock-tree``). The staging RAMs are clocked early on purpose (floorplan
-notes, RAM clock arrival), so the earliest figures are theirs; the
-registers alone have 76.1 ps of late skew at SS and 56.8 ps at FF.
+the block's 8,601 registers and 8 RAMs, from the clock source, counted with
+the sign-off's ``BUFx2`` driver on the ``clk`` pin (run R18, ``make
+report-clock-tree``). The staging and segment-buffer RAMs are clocked early
+on purpose (floorplan notes, RAM clock arrival), so the earliest figures
+are theirs.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
+     - sinks
      - early, min / mean / max
      - late, min / mean / max
      - skew (late)
    * - SS
-     - 278.6 / 325.5 / 366.0 ps
-     - 314.3 / 375.7 / 421.2 ps
-     - 106.8 ps
+     - registers
+     - 341.6 / 351.7 / 367.5 ps
+     - 390.7 / 404.9 / 424.6 ps
+     - 33.9 ps
+   * - SS
+     - RAMs
+     - 259.2 / 291.9 / 324.6 ps
+     - 292.8 / 329.0 / 365.4 ps
+     - 72.6 ps
    * - FF
-     - 160.2 / 192.4 / 224.0 ps
-     - 180.5 / 221.1 / 258.5 ps
-     - 78.0 ps
+     - registers
+     - 207.4 / 217.1 / 237.9 ps
+     - 237.0 / 248.4 / 273.2 ps
+     - 36.3 ps
+   * - FF
+     - RAMs
+     - 156.0 / 178.6 / 200.0 ps
+     - 175.9 / 200.8 / 224.5 ps
+     - 48.6 ps
+
+Release 1.0 (run R8) had 314.3 / 375.7 / 421.2 ps of late arrival at SS
+over registers and RAMs together, with 76.1 ps of register skew.
 
 The timing models give the insertion from the ``clk`` pin, without the
 driver and without derates, as ``min_clock_tree_path`` and
-``max_clock_tree_path``: 259.0 to 398.3 ps at SS, 192.6 to 301.3 ps at TT
-and 155.2 to 246.6 ps at FF (both edges). The sign-off's mean register
-arrival, from which the port budgets count, was 350.6 ps at SS, 258.4 ps at
-TT and 206.7 ps at FF.
+``max_clock_tree_path``: 264.4 to 426.1 ps at SS, 198.5 to 325.4 ps at TT
+and 159.8 to 273.5 ps at FF (both edges). The sign-off's mean register
+arrival, from which the port budgets count, was 378.3 ps at SS, 285.6 ps
+at TT and 232.7 ps at FF (R8: 350.6, 258.4 and 206.7 ps).
 
 Port timing
 -----------
@@ -203,19 +226,23 @@ from every output delay, its late arrival for ``-max`` and its early one for
      - west input, -max / -min
      - east output, -max / -min
    * - SS
-     - 325.28 / 375.90 ps
-     - 799.90 / 325.28 ps
-     - 1.10 / -325.28 ps
+     - 352.36 / 404.16 ps
+     - 828.16 / 352.36 ps
+     - -27.16 / -352.36 ps
    * - TT
-     - 240.21 / 276.66 ps
-     - 700.66 / 240.21 ps
-     - 100.34 / -240.21 ps
+     - 265.80 / 305.49 ps
+     - 729.49 / 265.80 ps
+     - 71.51 / -265.80 ps
    * - FF
-     - 192.03 / 221.44 ps
-     - 645.44 / 192.03 ps
-     - 155.56 / -192.03 ps
+     - 216.99 / 248.46 ps
+     - 672.46 / 216.99 ps
+     - 128.54 / -216.99 ps
 
-Both modes use the same reference register at each corner. With the
+The reference registers of run R18 are ``u_input/beat_data[38]`` at SS,
+``u_cfl/base[128]`` at TT and ``u_idct_row/g_row[3].g_part[1].odd[45]`` at
+FF; mode ``shift`` uses the same register at each corner. At SS the east output's ``-max`` delay is negative
+(377 ps less the reference register's late arrival of 404.16 ps); it
+states the same requirement as the sign-off's budget. With the
 budgets resolved this way, the hand-off SDCs give the sign-off's slack on
 every port path to 0.01 ps (check table below). They serve to time the
 block alone, or flat in the chip, at their corner. Timed by its model in
@@ -223,11 +250,19 @@ the chip, the block's ports get their timing from the chip's own clock tree
 and registers.
 
 The tightest port path at SS is ``m_axis_tready`` into the output
-registers' enables (+60.0 ps setup slack at sign-off). ``m_axis_tvalid``
-had +313.5 ps, and the west stream inputs +177.9 ps, which carry the delay
-that the flow's hold margin on the inputs added (floorplan notes, input
-hold margin in the flow). Input hold at sign-off is +84.5 ps on
-``s_axis_tdata`` at SS and +23.1 ps at FF.
+registers' enables (+56.0 ps setup slack at sign-off, R8 +60.0).
+``m_axis_tvalid`` had +350.7 ps, and the west stream inputs
++157.3 ps, which carry the delay that the flow's hold margin on the
+inputs added (floorplan notes, input hold margin in the flow). Input hold
+at sign-off is +58.0 ps on ``s_axis_tdata`` at SS and
++16.1 ps at FF (R8: +84.5 and +23.1 ps). The register port skew
+of mode func, each port register's distance from the mean, is 12.1 ps at
+SS, 9.5 ps at TT and 10.7 ps at FF in R18 (limit 47.2 ps).
+
+Inside the block the smallest hold slack at sign-off is +3.7 ps at FF, on
+a register path (R18, both modes). A chip that times the block flat, with
+its own derates, parasitics or clock, should therefore check hold inside
+the block as well as at its ports.
 
 Reset
 -----
@@ -278,15 +313,19 @@ its length is odd. The RAMs are not in the chains.
    * - chains
      - flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 4, 6
-     - 1,069
+   * - 0 to 6
+     - 1,075
      - inverted
-   * - 1, 3, 5, 7
-     - 1,070
+   * - 7
+     - 1,076
      - not inverted
 
 The lengths and inversions are those that ``make scan-sim`` traced and
-shifted on the R8 netlist.
+shifted on the R18 netlist (8,601 flops; release 1.0 had 8,556 in chains
+of 1,069 and 1,070). In mode ``shift`` the sign-off times ``scan_en`` with
+half the shift period as its budget: the mode's worst setup path starts at
+``scan_en`` (+1,505.2 ps at SS in R18), and so does its worst hold path at
+TT (+13.6 ps).
 
 RAMs
 ----
@@ -303,12 +342,14 @@ Check of the views
 
 ``make handoff-check`` holds each view against the floorplan and against
 the sign-off run of the same database. A figure outside its tolerance fails
-the target. ``make handoff-check-selftest``, run on R3's views, shows that it fails
-on a fast model whose clock-to-output is 100 ps longer (by 105.8 ps), on the
-abstract as ORFS writes it, whose obstructions stop short of the outline,
-and on the slow corner's slacks held to the fast corner's sign-off.
+the target. ``make handoff-check-selftest``, run on R18's views, shows that it fails
+on a fast model whose clock-to-output is 100 ps longer (by 99.8 ps), on the
+abstract as ORFS writes it, whose obstructions stop short of the outline
+(7 layers), and on the slow corner's slacks held to the fast corner's
+sign-off (by 217.25 ps).
 
-The figures below are from run R8 (``build/handoff/check.rpt``). Each
+The figures below are from run R18 (``build/handoff/check.rpt``; excerpt
+``runs/excerpts/r18_handoff_check.rpt``). Each
 timing model stands as one cell in a top with the same ports, timed with
 the hand-off SDC of its corner and without derates, which the model does
 not have. Its worst port slacks must lie within 10 ps of the routed
@@ -319,7 +360,7 @@ comparison. At an output the model's hold slack is held to the block's
 with the late arrival, because the model has only the late
 clock-to-output.
 
-.. list-table:: Worst port slack in ps, run R8: model / block without derates / sign-off
+.. list-table:: Worst port slack in ps, run R18: model / block without derates / sign-off
    :header-rows: 1
 
    * - path
@@ -327,47 +368,55 @@ clock-to-output.
      - TT
      - FF
    * - ``clk`` to ``m_axis_tvalid``, setup
-     - 335.3 / 342.1 / 313.5
-     - 391.2 / 397.7 / 376.8
-     - 425.3 / 431.5 / 415.1
+     - 379.0 / 378.8 / 350.7
+     - 432.0 / 431.8 / 411.2
+     - 460.0 / 459.8 / 443.4
    * - ``clk`` to ``m_axis_tvalid``, hold
-     - 244.7 / 238.5 (late) / 176.8
-     - 173.7 / 168.8 (late) / 123.4
-     - 132.5 / 127.9 (late) / 92.7
+     - 195.5 / 203.0 (late) / 140.0
+     - 137.0 / 137.9 (late) / 96.4
+     - 100.1 / 101.7 (late) / 69.0
    * - ``clk`` to ``m_axis_tdata``, setup
-     - 383.8 / 390.6 / 364.4
-     - 427.0 / 433.5 / 414.4
-     - 451.6 / 457.9 / 442.9
+     - 409.6 / 409.5 / 382.9
+     - 453.8 / 453.7 / 434.2
+     - 478.5 / 478.4 / 463.0
    * - ``s_axis_tdata``, setup
-     - 219.1 / 210.4 / 177.9
-     - 320.6 / 312.9 / 289.8
-     - 373.4 / 366.4 / 348.5
+     - 189.7 / 188.4 / 157.3
+     - 293.5 / 292.6 / 270.4
+     - 349.7 / 349.1 / 332.0
    * - ``s_axis_tdata``, hold
-     - 105.7 / 112.0 / 84.5
-     - 61.6 / 67.9 / 47.5
-     - 32.7 / 38.9 / 23.1
+     - 83.2 / 81.9 / 58.0
+     - 50.8 / 50.0 / 32.2
+     - 31.2 / 30.7 / 16.1
    * - ``m_axis_tready``, setup
-     - 104.2 / 95.5 / 60.0
-     - 217.9 / 210.2 / 183.6
-     - 277.7 / 270.7 / 248.7
+     - 94.7 / 93.4 / 56.0
+     - 207.2 / 206.4 / 178.3
+     - 266.3 / 265.8 / 243.0
    * - ``m_axis_tready``, hold
-     - 86.1 / 92.6 / 77.6
-     - 52.6 / 58.9 / 39.0
-     - 31.6 / 37.9 / 22.0
+     - 88.8 / 88.4 / 99.1
+     - 59.9 / 59.6 / 66.0
+     - 44.2 / 44.0 / none
 
-Every model figure is within 8.7 ps of the block's without derates, so all
-21 pass. The model is 6.2 to 6.8 ps pessimistic on output setup and input
-hold, and 4.6 to 8.7 ps optimistic on output hold and input setup, at every
-corner, as on R3 and R6. The cause of these differences has not been traced. The SS and FF
-views that ORFS wrote from R3 before, from the flow's SDC with its port
-drivers, fail all 14 rows of their corners by 13 to 35 ps, which is the
-``clk`` driver counted into every arc.
+Every model figure is within 7.4 ps of the block's without derates, so all
+21 pass; all but the hold at ``m_axis_tvalid`` are within 1.3 ps, where
+release 1.0's models (R8) lay 4.6 to 8.7 ps off. The ``clk`` port now
+drives one clock input buffer: the model no longer lumps the port's 200 um
+of clock wire into one pin capacitance, which had made a driver in the top
+read a later clock at the model's pin than at the block's own (10.3 to
+13.0 ps off on release 1.1's candidate R14). The hold at ``m_axis_tvalid``
+is 7.4 ps pessimistic at SS and 0.9 to 1.6 ps at TT and FF; its cause has
+not been traced. At FF no endpoint's worst sign-off path starts at
+``m_axis_tready`` for hold, so the sign-off's table has no figure there;
+the row is judged against the block's own paths like every other. The SS
+and FF views that ORFS wrote from R3 before, from the flow's SDC with its
+port drivers, failed all 14 rows of their corners by 13 to 35 ps, which
+is the ``clk`` driver counted into every arc.
 
-The other rows of the check, all passing on R8 (54 rows in all):
+The other rows of the check, all passing on R18 (54 rows in all):
 
 - Hand-off SDCs: the port slacks of each of the six, timed on the routed
   block, equal the sign-off's of its mode and corner within 0.01 ps on
-  1,014 to 1,019 port paths a corner (tolerance 0.05 ps).
+  1,013 to 1,015 port paths a corner in mode ``func`` and 18,237 to 18,239
+  in mode ``shift`` (tolerance 0.05 ps).
 - LEF against the database: the outline is 288.144 x 147.96 um in both.
   The 295 signal pins have the shape, layer and place of the database's,
   132 on the west edge on M4, 144 on the east edge on M4 and 19 on the south
