@@ -7,10 +7,13 @@ the chip integration must provide and what it can rely on.
 
 The figures below are release 1.1's, from run R18: the clean rebuild of
 commit ``af487ab`` by ``make signoff``, which ends in SIGNOFF PASS, and its
-full sign-off (run record "R18: release 1.1"). ``make handoff-links
-handoff-sdc handoff-models handoff-netlist HANDOFF_RUN=R18`` wrote the
-views in the same clean checkout from R18's final database, beside the
-sign-off, and ``make handoff-check`` then ran against R18's sign-off.
+full sign-off (run record "R18: release 1.1"). ``make handoff
+HANDOFF_RUN=R18`` then ran in full in the same clean checkout: it reused
+every flow stage by its digests, wrote the views again from R18's final
+database and checked them against R18's sign-off (21 minutes at 2
+threads). Its models, LEF, SDCs and check report equal, byte for byte,
+those of the step-by-step targets that had written them beside the
+sign-off.
 Release 1.0's figures are in run record R8 and in this file at commit
 ``02540fc``.
 
@@ -128,6 +131,14 @@ block's shapes, so ``make handoff`` widens them to the outline.
 
 Power
 -----
+
+The block draws 58.69 mW at TT on the sign-off's workload run (run R18;
+release 1.0, R8: 61.51 mW): 37.31 mW in the RAMs and 21.38 mW in the
+standard cells, of which 5.74 mW in the clock network and 0.179 mW of
+leakage. The RAMs' share is an estimate, from their Liberty views and the
+specification's 1.5 mW for each 256x64 and 2.0 mW for each 64x256 accessed every
+cycle; the activity comes from a run without cell delays, so glitch power
+is left out. Over the run's 6,403.9 ns the block took 375.9 nJ.
 
 The block's supply pins are its M7 straps, 0.544 um wide, which run the
 height of the core (y = 3.231 to 144.729 um). VDD and VSS alternate every

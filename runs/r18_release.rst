@@ -168,7 +168,10 @@ flow's and the sign-off's files. ``make handoff-check-selftest`` on R18's
 views fails all three of its breaks, as it must: the fast model with 100 ps
 more clock-to-output by 99.8 ps, the abstract as ORFS writes it on 7
 layers, and the slow corner's slacks held to the fast sign-off by
-217.25 ps. The integration notes (doc/integration.rst) now give R18's
+217.25 ps. After the sign-off, ``make handoff HANDOFF_RUN=R18`` ran in
+full in the same clone (21 minutes): it reused every flow stage, wrote
+the views again and passed its check, 54 of 54; its timing models, LEF,
+SDCs and check report equal the first ones byte for byte. The integration notes (doc/integration.rst) now give R18's
 figures.
 
 Pictures

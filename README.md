@@ -72,8 +72,9 @@ database `signoff run signoff/royan_crf.toml -D flow=<R18's build>/flow
 -D variant=eco --release`, run from the project's checkout beside the
 locked files, passes 29 checks, the lock check (3 of 3) and the record
 check (19 of 19) among them
-([status lines](runs/excerpts/r18_release.txt)), and `make handoff-check` on its views passes 54 of 54 rows, every
-timing model row within 7.4 ps of the block
+([status lines](runs/excerpts/r18_release.txt)), and `make handoff
+HANDOFF_RUN=R18` ran in full in the same checkout and its check passes 54
+of 54 rows, every timing model row within 7.4 ps of the block
 ([excerpt](runs/excerpts/r18_handoff_check.rpt)). It took 2 h 31 min on
 the 15-core machine used here (detailed route 62 min, peak 35.2 GB, with nothing else running); the time
 varies with the machine and its load, so plan a release run for five
@@ -279,7 +280,8 @@ CI (`.ci/run`, which calls `make ci THREADS=8`) took 9 min 38 s on a clean
 clone of commit `abe6555` with an empty HOME, a bare environment and the
 machine's 15 cores to itself (9 min 54 s for `c10be00`); `make ci THREADS=3` on the release commit
 `02540fc` took 12 min 7 s beside run R8, and on `928dfe9` 26 min 33 s
-beside a detailed route. Synthesis (about 4 min) and global
+beside a detailed route, and on `1614342` (release 1.1's documents) 9 min
+29 s beside the hand-off views and DRC draws. Synthesis (about 4 min) and global
 placement (about 2 min) are most of it, with the function checks beside
 them.
 
