@@ -174,6 +174,24 @@ the views again and passed its check, 54 of 54; its timing models, LEF,
 SDCs and check report equal the first ones byte for byte. The integration notes (doc/integration.rst) now give R18's
 figures.
 
+DRC on more windows
+-------------------
+
+The sign-off's drc check runs its deck on a draw of 87 of the die's 435
+windows of 10 um. On R18's database it was run 14 times more, after the
+sign-off, each with another draw::
+
+   signoff run signoff/royan_crf.toml -D flow=<R18's build>/flow -D variant=eco --only drc --seed N -j 2 -v --out <folder>/seedN
+
+for N from 1 to 14, up to six at a time (24 to 30 minutes each). All 14
+passed with 0 markers in the judged rules (27,279 to 28,947 markers in 16
+or 17 rules that stock blocks break too, not judged).
+``scripts/drc_windows.py`` counts 262 distinct windows over the sign-off's
+draw and these 14 (R8: 272). Excerpt: ``runs/excerpts/r18_drc_draws.txt``.
+Which windows stay undrawn was not mapped on R18; on R8 they were nearly
+all over the RAMs (empty GDS cells) or on the die's edge. The deck's
+coverage stays a listed weakness.
+
 Pictures
 --------
 
@@ -188,4 +206,5 @@ Open after R18
 - The worst data-pin slew at SS is 318.1 ps against the 320 ps limit.
 - The port register skew is 22.8 ps against the goal of 25, held there by
   the ECO stage's clock trim, which reads the slow corner only.
-- The DRC deck ran on 87 of the 435 windows, as in every earlier run.
+- The DRC deck ran on 87 of the 435 windows in the sign-off, and on 262
+  distinct windows over 14 further draws; the rest were never checked.

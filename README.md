@@ -167,7 +167,7 @@ core 281.664 x 141.48 um (39,851 um2, 524 rows, aspect 1.991).
 | reset | no control output unknown after reset | passes (four-state Icarus run) | R18, `make reset-x` |
 | static IR drop | at most 3% per rail | VDD 1.899% (13.3 mV), VSS 1.494% (10.5 mV) | R18 |
 | power | reported | 58.69 mW at TT on the workload run, 37.31 mW of it in the RAMs; clock 5.74 mW, standard-cell leakage 0.179 mW | R18 |
-| DRC, LVS | clean | router and sign-off routing check 0 violations; deck 0 markers in judged rules on 87 of 435 windows (28,706 in 16 rules that stock blocks break too, not judged); LVS trace passes | R18 |
+| DRC, LVS | clean | router and sign-off routing check 0 violations; deck 0 markers in judged rules on 87 of 435 windows (28,706 in 16 rules that stock blocks break too, not judged), and on 262 distinct windows over 14 further draws ([excerpt](runs/excerpts/r18_drc_draws.txt)); LVS trace passes | R18 |
 | slew | Liberty limits | 0 pins over; worst 318.1 ps at SS, 289 ps at FF (limit 320 ps); clock pins 35.8 ps at TT (limit 60) | R18 |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 (see doc/verification.rst) | R18 |
 | coverage | 90% lines and branches | 100% lines, 99.7% branches | R18 |
@@ -175,7 +175,8 @@ core 281.664 x 141.48 um (39,851 um2, 524 rows, aspect 1.991).
 
 Further weaknesses of release 1.1, none of them a failing check: the worst
 data-pin slew at SS is 318.1 ps against 320; the DRC deck runs on 87
-sampled windows of 435, which leave the RAMs and most edge windows out;
+sampled windows of 435 (262 over 15 draws on R18; on R8 the undrawn
+ones lay nearly all over the RAMs and on the die's edge);
 the rtl proof leaves 10 of 27,275 compare points (predictor `mean`) to
 random cycles; the RAMs have typical-only views, so figures that touch
 them are estimates; the cell count is 2.3 times the 50,000 estimate.
