@@ -46,17 +46,17 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/function
 
 # The sign-off bench runs with the planned four lanes; this repeats the
-# throughput and latency runs with five.
+# throughput and latency runs with five, W = 8 included.
 bench-lanes5:
 	mkdir -p build/lanes5
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DCRF_LANES=5 -j $(THREADS) \
 	  --top-module royan_crf_tb --Mdir build/lanes5/obj -Irtl \
 	  $(RTL) $(MODELS) scripts/sim/icg_model.sv tb/royan_crf_tb.sv -o bench > build/lanes5/build.log
-	for run in workload widths; do \
+	for run in workload widths narrow; do \
 	  build/lanes5/obj/bench +test=$$run +period_ns=0.943 > build/lanes5/$$run.log; \
 	  grep -v '^- ' build/lanes5/$$run.log | tail -1 | grep -qx 'BENCH PASS' || { echo "lanes5 $$run failed"; exit 1; }; \
 	done
-	grep -h '^FIGURE' build/lanes5/*.log
+	grep -h '^FIGURE\|^NARROW' build/lanes5/*.log
 
 # INTERNAL CHECKS
 # The sign-off bench sees only the ports, where the column pass's clock gate

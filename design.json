@@ -38,7 +38,9 @@
       "+test=overrun",
       "+test=coeffs",
       "+test=reset",
-      "+test=random"
+      "+test=random",
+      "+test=narrow",
+      "+test=withdraw"
     ]
   },
   "spec": "doc/spec.rst",

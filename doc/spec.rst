@@ -476,9 +476,9 @@ lanes consume.
   most one block.
 - A terminating beat (the last counted beat, or an early ``tlast``) is taken
   only if, in addition, the segment's drain can start on time: no block is
-  waiting in staging, the segment's bank has drained its previous segment,
-  and with the output ready from cycle 0 the previous segment's beats would
-  all leave before cycle 55. The RTL may be conservative here. A later
+  waiting in staging, of the two earlier segments on the segment's bank the
+  older has drained, and with the output ready from cycle 0 the previous
+  segment's beats would all leave before cycle 55. The RTL may be conservative here. A later
   acceptance only delays the segment; it never changes its latency.
 - On an early ``tlast`` the blocks that the beat's data complete and the zero
   blocks after them are dispatched from the captured copy while the beat
@@ -601,7 +601,11 @@ lines), split 3 + 3 + 2 over the RAMs at every width, so it is written in 3
 cycles.
 
 A segment's blocks are written only once its bank has drained the segment
-before. The drain of a segment reads its first beat at cycle 55, after its
+before; a block that comes earlier waits in staging. With the output ready
+none does, because the bank's previous segment has drained by cycle 54 after
+the previous terminating beat, and the segment's first block is loaded at
+least 8 cycles after that beat. A segment may therefore terminate while its
+bank still drains. The drain of a segment reads its first beat at cycle 55, after its
 last block is written, one beat per cycle with the output ready. An
 assertion checks that no drain starts before all 3W/8 blocks of its segment
 are written. With the output stalled the drain starts later and the data stay
@@ -664,7 +668,9 @@ and reaches every unit through one more register stage. If rst_n is first
 low in cycle t and first high again in cycle u, every unit is in reset from
 cycle t+2 to cycle u+1. ``s_axis_tready`` and ``m_axis_tvalid`` are low in all
 those cycles, because their registers take the reset one stage earlier. A
-beat transferred in cycle t or t+1 is lost. The block then starts empty with
+beat transferred in cycle t or t+1 is lost. A source in reset may drop
+TVALID in cycle t while ``s_axis_tready`` is high; no transfer takes place,
+and the input does not act on the beat. The block then starts empty with
 the reset configuration. RAM contents are not reset, and no stale word is
 ever read, because a drain only starts once its segment is written.
 

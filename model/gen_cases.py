@@ -301,6 +301,29 @@ def case_reset_c():
     return beats
 
 
+# NARROW SEGMENTS
+def case_narrow():
+    # One configuration beat for W = 8, then 80 segments of W = 8 back to
+    # back: the throughput run at the narrowest width.
+    rng = np.random.default_rng(1100)
+    scales = scale_table(rng)
+    beats = [config_beat(8, 0x08, scales)]
+    styles = ("natural", "gradient", "edges")
+    for k in range(80):
+        beats += segment_beats(image_segment(1100 + k, 8, scales, styles[k % 3]))
+    return beats
+
+
+# WITHDRAWN BEAT IN RESET
+def case_withdraw():
+    # Run three times: once to find the cycle in which the first data beat is
+    # taken, once with that beat withdrawn as rst_n falls, once after reset.
+    beats = [config_beat(16, 0xD4, REALISTIC)]
+    for k in range(2):
+        beats += segment_beats(image_segment(1200 + k, 16, REALISTIC, ("natural", "edges")[k]))
+    return beats
+
+
 # RANDOM TRAFFIC
 def random_block(rng, kind):
     levels = [0] * 32
@@ -356,6 +379,8 @@ CASES = {
     "reset_b": case_reset_b,
     "reset_c": case_reset_c,
     "random": case_random,
+    "narrow": case_narrow,
+    "withdraw": case_withdraw,
 }
 
 

@@ -63,7 +63,8 @@ module crf_input
 
   // DECISION
   logic ready;
-  logic taken;                            // beat registers hold the beat transferred last cycle
+  logic taken;                            // s_axis_tready was high last cycle
+  logic transfer;                         // beat registers hold the beat transferred last cycle
   logic plan_load;
   logic plan_term;
   logic plan_framing;
@@ -155,6 +156,12 @@ module crf_input
   end
 
   assign s_axis_tready = ready;
+
+  // A source holds its beat until it is transferred, except in a cycle in
+  // which rst_n is low, where it may drop TVALID. So tready makes a transfer
+  // only together with the registered TVALID, and a step acts on the beat in
+  // the port registers only while the source still presents it.
+  assign transfer = taken && beat_valid;
   assign seg_term = plan_term;
   assign seg_term_bank = segment_bank;
 
@@ -202,8 +209,8 @@ module crf_input
   assign load = step_load;
   assign load_framing = step_framing;
   assign load_bank = segment_bank;
-  assign segment_start = (step_load || step_store) && !segment_open;
-  assign config_write = taken && beat_config;
+  assign segment_start = (step_load || step_store) && !segment_open && beat_valid;
+  assign config_write = transfer && beat_config;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -228,10 +235,10 @@ module crf_input
       if (step_store) begin
         fill <= 3'd4;
       end
-      if (step_load && !taken) begin
+      if (step_load && beat_valid && !taken) begin
         padding <= 1'b1;
       end
-      if (taken && discard && !beat_config && beat_last) begin
+      if (transfer && discard && !beat_config && beat_last) begin
         discard <= 1'b0;
       end
     end
@@ -251,8 +258,10 @@ module crf_input
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(step_load && step_store));
-      assert (!step_term || (step_load && taken));
+      assert (!step_term || (step_load && (transfer || port_rst)));
       assert (!step_term || next_last);
+      // Outside the cycle after rst_n is low, tready takes a presented beat.
+      assert (!taken || beat_valid || port_rst);
     end
   end
 

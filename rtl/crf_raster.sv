@@ -89,13 +89,13 @@ module crf_raster
   logic       gated_clk;
   logic       ahead;                      // step 0 of a block is planned this cycle
   logic [1:0] write_step;
-  logic [1:0] term_seen;
+  logic [3:0] term_seen;
   logic       read_valid;
 
   crf_clock_gate u_clock_gate (
     .clk       (clk),
     .enable    (rst | in_valid_early | ahead | in_valid | write_step != 2'd0 | seg_term
-                | term_seen != 2'd0 | read_valid),
+                | term_seen != 4'd0 | read_valid),
     .test_en   (test_en),
     .gated_clk (gated_clk)
   );
@@ -199,20 +199,29 @@ module crf_raster
     end
   end
 
-  // BANK STATE
+  // BANK AND TERMINATION STATE
+  // A bank holds the blocks of one segment at a time. Terminations are kept
+  // apart from the banks in four slots, used in turn, so slot s serves bank
+  // s mod 2, and a segment may terminate while the previous segment of its
+  // bank still waits for or runs its drain. Slots and banks drain in order.
   logic [1:0]      width_known;           // first block of the bank's segment arrived
   logic [1:0]      filled;                // last block of the bank's segment arrived
+  logic [1:0]      written;               // every word of the bank's segment is written
   logic [1:0][4:0] bank_width;
   logic [1:0][7:0] bank_tag;
   logic [1:0]      bank_error;
   logic [1:0][6:0] bank_blocks;
-  logic [1:0][5:0] due_wait;              // cycles until the drain is due
-  logic [1:0][8:0] beat_bound;            // drain beats, bound used before the width arrives
+  logic [3:0][5:0] due_wait;              // cycles until the slot's drain is due
+  logic [3:0][8:0] beat_bound;            // drain beats, bound used before the width arrives
   logic [8:0]      bound_next;
   logic [9:0]      since_term;
+  logic [1:0]      term_slot;             // slot of the next terminating beat
+  logic [1:0]      drain_slot;            // slot whose drain is next or running
   logic            drain_bank;
   logic            read;
   logic            read_last;
+
+  assign drain_bank = drain_slot[0];
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -220,9 +229,27 @@ module crf_raster
       filled <= '0;
       bank_error <= '0;
       bank_blocks <= '0;
+      written <= '0;
       term_seen <= '0;
       due_wait <= '0;
+      term_slot <= '0;
     end else begin
+      if (seg_term) begin
+        term_slot <= term_slot + 2'd1;
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (seg_term && term_slot == 2'(s)) begin
+          term_seen[s] <= 1'b1;
+          due_wait[s] <= 6'(DRAIN_START - 1);
+          beat_bound[s] <= bound_next;
+        end else if (due_wait[s] != 6'd0) begin
+          due_wait[s] <= due_wait[s] - 6'd1;
+        end
+
+        if (read_last && drain_slot == 2'(s)) begin
+          term_seen[s] <= 1'b0;
+        end
+      end
       for (int b = 0; b < 2; b++) begin
         if (in_valid && bank == 1'(b)) begin
           if (first) begin
@@ -240,18 +267,15 @@ module crf_raster
           end
         end
 
-        if (seg_term && seg_term_bank == 1'(b)) begin
-          term_seen[b] <= 1'b1;
-          due_wait[b] <= 6'(DRAIN_START - 1);
-          beat_bound[b] <= bound_next;
-        end else if (due_wait[b] != 6'd0) begin
-          due_wait[b] <= due_wait[b] - 6'd1;
+        // The last block's third write step is its last RAM write.
+        if (write_step == 2'd2 && last && bank == 1'(b)) begin
+          written[b] <= 1'b1;
         end
 
         if (read_last && drain_bank == 1'(b)) begin
-          term_seen[b] <= 1'b0;
           width_known[b] <= 1'b0;
           filled[b] <= 1'b0;
+          written[b] <= 1'b0;
         end
       end
     end
@@ -271,7 +295,9 @@ module crf_raster
   logic            line_end;
   logic            due;
 
-  assign due = term_seen[drain_bank] && due_wait[drain_bank] == 6'd0;
+  // A drain starts when its slot is due and its bank holds the whole
+  // segment. With the output ready the segment is always written by then.
+  assign due = term_seen[drain_slot] && due_wait[drain_slot] == 6'd0 && written[drain_bank];
   assign read = due && out_space != 3'd0;
   assign line_end = beat == bank_width[drain_bank];
   assign read_last = read && line_end && line == LAST_LINE;
@@ -279,7 +305,7 @@ module crf_raster
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      drain_bank <= 1'b0;
+      drain_slot <= '0;
       line <= '0;
       line_ram <= '0;
       beat <= '0;
@@ -291,7 +317,7 @@ module crf_raster
       read_addr[ram_high] <= read_addr[ram_high] + 8'd1;
       drained <= drained + 9'd1;
       if (read_last) begin
-        drain_bank <= ~drain_bank;
+        drain_slot <= drain_slot + 2'd1;
         line <= '0;
         line_ram <= '0;
         beat <= '0;
@@ -366,14 +392,22 @@ module crf_raster
   assign beat_valid = read_valid;
 
   // TERMINATION CHECK
-  // A terminating beat for bank b may go when bank b is free, no block waits
-  // in staging, and the other bank's drain would issue its last read by cycle
-  // 54 with the output ready. The check is registered, so it asks for the due
-  // wait, the beats left and the output queue to add up to 54 one cycle early.
+  // A terminating beat may go when its slot is free (the segment four
+  // terminations back has drained), no block waits in staging, and the
+  // previous segment's drain would issue its last read by cycle 54 with the
+  // output ready. Drains run in order, so every earlier drain ends by then
+  // too. The check is registered per slot, so it asks for the due wait, the
+  // beats left and the output queue to add up to 54 one cycle early.
   // Before a segment's first block arrives its width is unknown. Its blocks
   // entered lanes at least LOAD_SPACING cycles apart after the previous
   // terminating beat, which bounds its drain by since / 2 + 4 beats.
-  logic [1:0] in_time;
+  // The bank itself is not needed at the terminating beat: with the output
+  // ready, the previous segment of the bank has drained by cycle 54 after the
+  // previous terminating beat, before the first block of this segment, loaded
+  // at least LOAD_SPACING cycles after that beat, reaches the buffer. A block
+  // that finds its bank busy waits in staging.
+  logic [3:0] in_time;                    // a termination after slot s's segment is in time
+  logic [1:0] last_slot;                  // slot of the previous terminating beat
   logic [9:0] bound_full;
 
   assign bound_full = since_term / 10'(LOAD_SPACING / 4) + 10'd4;
@@ -383,31 +417,44 @@ module crf_raster
     if (rst) begin
       since_term <= '0;
       in_time <= '0;
+      last_slot <= 2'd3;
     end else begin
+      if (seg_term) begin
+        last_slot <= last_slot + 2'd1;
+      end
       if (seg_term) begin
         since_term <= 10'd1;
       end else if (since_term != SINCE_LIMIT) begin
         since_term <= since_term + 10'd1;
       end
-      for (int b = 0; b < 2; b++) begin
-        logic       other;
+      for (int s = 0; s < 4; s++) begin
+        logic       slot_bank;
+        logic       known;
         logic [8:0] total;
         logic [8:0] left;
 
-        other = ~1'(b);
-        total = width_known[other] ? 9'(bank_width[other]) * 9'd12 + 9'd12 : beat_bound[other];
-        left = total - (drain_bank == other ? drained : 9'd0);
-        if (seg_term && seg_term_bank == other) begin
-          in_time[b] <= 1'b0;
+        // The bank holds this slot's segment unless the bank's older slot
+        // has not drained yet.
+        slot_bank = 1'(s);
+        known = width_known[slot_bank] && !term_seen[s ^ 2];
+        total = known ? 9'(bank_width[slot_bank]) * 9'd12 + 9'd12 : beat_bound[s];
+        left = total - (drain_slot == 2'(s) ? drained : 9'd0);
+        if (seg_term && term_slot == 2'(s)) begin
+          in_time[s] <= 1'b0;
         end else begin
-          in_time[b] <= !term_seen[other]
-                     || 11'(due_wait[other]) + 11'(left) + 11'(QUEUE_BEATS) <= 11'(DRAIN_START - 1);
+          in_time[s] <= !term_seen[s]
+                     || 11'(due_wait[s]) + 11'(left) + 11'(QUEUE_BEATS) <= 11'(DRAIN_START - 1);
         end
       end
     end
   end
 
-  assign term_ok = in_time & ~term_seen & {2{stage_empty}};
+  // term_ok[b] is for a terminating beat of bank b, which is due only when
+  // the next slot serves bank b.
+  for (genvar b = 0; b < 2; b++) begin : g_term_ok
+    assign term_ok[b] = term_slot[0] == 1'(b) && in_time[last_slot] && !term_seen[term_slot]
+                     && stage_empty;
+  end
 
   // CHECKS
   logic       term_parity;                // bank of the next terminating beat
@@ -465,8 +512,8 @@ module crf_raster
         else $error("raster: block arrives during the writes of another");
       assert (!(in_valid && first && (width_known[bank] || filled[bank])))
         else $error("raster: segment enters bank %0d before it drained", bank);
-      assert (!(seg_term && term_seen[seg_term_bank]))
-        else $error("raster: segment terminates on bank %0d before it drained", seg_term_bank);
+      assert (!(seg_term && term_seen[term_slot]))
+        else $error("raster: segment terminates on slot %0d before it drained", term_slot);
       if (read && line == 4'd0 && beat == 5'd0) begin
         assert (filled[drain_bank] && !(writing && bank == drain_bank)
                 && bank_blocks[drain_bank] == 7'(3 * (int'(bank_width[drain_bank]) + 1)))

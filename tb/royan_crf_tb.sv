@@ -1,3 +1,7 @@
+`ifndef CRF_LANES
+`define CRF_LANES 4
+`endif
+
 module royan_crf_tb;
 
   timeunit 1ns;
@@ -13,6 +17,7 @@ module royan_crf_tb;
   localparam int SETTLE = 300;             // quiet cycles after the last expected beat
   localparam int ERROR_LIMIT = 10;
   localparam int NEVER = 32'h7fffffff;
+  localparam int LANES = `CRF_LANES;       // parse lanes of the design under test
 
   typedef enum int {GAP_NONE, GAP_RANDOM, GAP_BLOCKS} gap_mode_t;
   typedef enum int {READY_ALWAYS, READY_RANDOM} ready_mode_t;
@@ -87,6 +92,8 @@ module royan_crf_tb;
   ready_mode_t  ready_mode = READY_ALWAYS;
   int           stall_from = NEVER;        // output beat count at which m_axis_tready is held low
   bit           count_every = 1'b0;        // every segment must give its latency
+  int           withdraw_beat = -1;        // beat that the source withdraws as rst_n falls
+  int           withdraw_lag = 0;          // presentation to the cycle that withdraws it
 
   // RESULTS
   int           errors = 0;
@@ -323,10 +330,12 @@ module royan_crf_tb;
             && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tuser, m_axis_tdata} !== prev_m_beat))
           error($sformatf("m_axis beat changed while waiting: was %s, now tvalid %b %s", beat_text(prev_m_beat),
                           m_axis_tvalid, beat_text({m_axis_tlast, m_axis_tuser, m_axis_tdata})));
-        if (prev_s_tvalid && !prev_s_tready
+        // A source in reset may drop its beat: the withdraw run does so in the
+        // cycle in which rst_n falls, which these two rules then leave out.
+        if (prev_s_tvalid && !prev_s_tready && cycle != withdraw_cycle
             && (s_axis_tvalid !== 1'b1 || {s_axis_tlast, s_axis_tuser, s_axis_tdata} !== prev_s_beat))
           error("bench changed a waiting s_axis beat");
-        if (s_axis_tready && !s_axis_tvalid)
+        if (s_axis_tready && !s_axis_tvalid && cycle != withdraw_cycle)
           error("s_axis_tready high with no beat presented");
         if (s_axis_tready && prev_s_tready)
           error("s_axis_tready high in two consecutive cycles");
@@ -382,6 +391,8 @@ module royan_crf_tb;
   int   block_lag = 2;                     // presentation to transfer, last completing beat
   int   spacing_total = 0;
   int   spacing_planned = 0;
+  int   take_lag [MAX_IN];                 // presentation to transfer, per beat of the case
+  int   withdraw_cycle = -1;               // cycle in which the source withdrew a beat
 
   function automatic int random_gap();
     int pick;
@@ -451,6 +462,7 @@ module royan_crf_tb;
         block_cycle = cycle;
         block_lag = cycle - source_since;
       end
+      take_lag[source_next] = cycle - source_since;
       source_next++;
       source_busy = 1'b0;
     end
@@ -460,7 +472,18 @@ module royan_crf_tb;
       source_since = cycle + 1;
     end
 
-    if (source_busy) begin
+    // The withdraw run: in the cycle in which the input took this beat on the
+    // run before, the source is in reset, drops TVALID and drives TUSER high.
+    if (source_busy && source_next == withdraw_beat && cycle + 1 - source_since == withdraw_lag) begin
+      source_busy = 1'b0;
+      source_halted = 1'b1;
+      withdraw_beat = -1;
+      withdraw_cycle = cycle + 1;
+      s_axis_tvalid <= 1'b0;
+      s_axis_tlast <= 1'b0;
+      s_axis_tuser <= 1'b1;
+      s_axis_tdata <= {$urandom, $urandom, $urandom, $urandom};
+    end else if (source_busy) begin
       s_axis_tvalid <= 1'b1;
       s_axis_tlast <= in_beats[source_next][129];
       s_axis_tuser <= in_beats[source_next][128];
@@ -618,6 +641,68 @@ module royan_crf_tb;
       error($sformatf("%.2f cycles per area, above 31.5", per_area));
   endtask
 
+  // Segments of W = 8 back to back at full input with the output ready: the
+  // throughput between terminating beats once the run has settled (the last
+  // 60 intervals, whole rounds of the lanes at four and at five) must be
+  // LANES / 42 blocks per cycle, 126 / LANES cycles per area, as at every
+  // other width, and every segment gives the latency.
+  task automatic run_narrow();
+    localparam int MEASURED = 60;
+    int   first;
+    int   areas;
+    int   span;
+    int   beats;
+    real  per_area;
+
+    count_every = 1'b1;
+    finish_case();
+    if (seg_total < MEASURED + 16) begin
+      error($sformatf("the narrow case needs at least %0d segments", MEASURED + 16));
+      return;
+    end
+    first = seg_total - 1 - MEASURED;
+    areas = 0;
+    for (int k = first + 1; k < seg_total; k++) begin
+      beats = (k + 1 < seg_total ? seg_first[k + 1] : out_total) - seg_first[k];
+      areas += beats / 12;
+    end
+    span = term_cycle[seg_total - 1] - term_cycle[first];
+    per_area = real'(span) / real'(areas);
+    note($sformatf("NARROW %0d cycles for %0d areas in segments %0d to %0d, %.2f cycles per area with %0d lanes",
+                   span, areas, first + 1, seg_total - 1, per_area, LANES));
+    if (LANES * span > 126 * areas)
+      error($sformatf("%.2f cycles per area at W = 8, above %.2f", per_area, 126.0 / LANES));
+  endtask
+
+  // A source in reset drops TVALID. The case runs once to find the cycle in
+  // which the input takes its first data beat (beat 1, TUSER 0, after the
+  // configuration beat). It runs again from the same reset, and in that
+  // cycle, with s_axis_tready high, rst_n falls for two cycles and the source
+  // drops TVALID and drives TUSER high, so no transfer takes place. The input
+  // must not act on the beat as a transfer (no configuration write meeting a
+  // segment start), and the third run after the reset must be bit-exact.
+  task automatic run_withdraw();
+    finish_case();
+    reset_into(10, "withdraw", GAP_NONE, READY_ALWAYS);
+    withdraw_lag = take_lag[1];
+    withdraw_beat = 1;
+    for (int count = 0; count < 2000 && cycle != withdraw_cycle; count++)
+      @(negedge clk);
+    if (cycle != withdraw_cycle) begin
+      error("the source never withdrew beat 1");
+      return;
+    end
+    if (s_axis_tready !== 1'b1 || s_axis_tvalid !== 1'b0 || s_axis_tuser !== 1'b1) begin
+      error($sformatf("withdraw cycle reached with s_axis_tready %b, s_axis_tvalid %b, s_axis_tuser %b",
+                      s_axis_tready, s_axis_tvalid, s_axis_tuser));
+      return;
+    end
+    note($sformatf("WITHDRAW beat 1 at cycle %0d, %0d cycles after it was presented, s_axis_tready high",
+                   cycle, withdraw_lag));
+    reset_into(2, "withdraw", GAP_NONE, READY_ALWAYS);
+    finish_case();
+  endtask
+
   // The output stops with 20 beats of segment A left. Segment C's blocks
   // then wait for A's bank, staging fills and C's terminating beat waits.
   task automatic run_backpressure();
@@ -717,6 +802,14 @@ module royan_crf_tb;
       "random": begin
         reset_into(10, "random", GAP_RANDOM, READY_RANDOM);
         finish_case();
+      end
+      "narrow": begin
+        reset_into(10, "narrow", GAP_NONE, READY_ALWAYS);
+        run_narrow();
+      end
+      "withdraw": begin
+        reset_into(10, "withdraw", GAP_NONE, READY_ALWAYS);
+        run_withdraw();
       end
       default:
         error($sformatf("unknown test '%s'", test));
