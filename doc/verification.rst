@@ -67,6 +67,10 @@ terminating input beat and of its first output beat (``.seg.hex``).
      - traffic cut by reset, then traffic with and without a configuration
    * - ``random``
      - 12 segments of random widths and configurations
+   * - ``narrow``
+     - one configuration beat for W = 8, then 80 segments of W = 8
+   * - ``withdraw``
+     - a configuration beat for W = 16, then 2 segments of W = 16
 
 Testbench runs
 --------------
@@ -117,8 +121,23 @@ below). A watchdog ends a run that stops moving.
    * - ``random``
      - random input gaps and output ready
      - mixed traffic
+   * - ``narrow``
+     - back-to-back, output ready; prints a ``NARROW`` line with the cycles
+       per area between terminating beats over the last 60 intervals, and
+       fails above 126/``LANES`` cycles per area
+     - throughput at W = 8, latency of every segment
+   * - ``withdraw``
+     - the case runs once to find the cycle in which beat 1 (the first data
+       beat) is taken; again, with that beat withdrawn in that cycle
+       (``s_axis_tvalid`` low, ``s_axis_tuser`` high, ``s_axis_tready``
+       high) and ``rst_n`` low for two cycles from it; then a third time
+     - a beat withdrawn by a source in reset is not acted on
 
-``make bench-lanes5`` repeats ``workload`` and ``widths`` with
+In the cycle of the withdrawn beat, the monitor leaves out its two rules on
+the source (a waiting beat held, no ``s_axis_tready`` without a beat), since
+a source in reset may drop its beat.
+
+``make bench-lanes5`` repeats ``workload``, ``widths`` and ``narrow`` with
 ``LANES`` = 5 (DR3).
 
 Latency
@@ -138,13 +157,13 @@ terminating beat only when the segment's last block can enter a free lane in
 the next cycle, so the specification's free-lane condition holds for every
 transferred terminating beat, and the bench does not track it.
 
-In ``workload`` every segment must count. A segment that sees the output
-stalled, is cut by reset or never completes fails the run. We checked this
-once by hand on a copy of the bench whose workload run has random output
-ready, which fails on segments 0 and 2. The other runs stall the output or
-reset on purpose, and print their affected segments as not counted. In the
-run of the function checks below, 65 segments count over all runs, each at
-57 cycles, and 14 do not.
+In ``workload`` and ``narrow`` every segment must count. A segment that sees
+the output stalled, is cut by reset or never completes fails the run. A copy
+of the bench whose workload run has random output ready was run once, and
+fails on segments 0 and 2. The other runs stall the output or reset on
+purpose, and print their affected segments as not counted. In the run of the
+function checks below, 151 segments count over all runs, each at 57 cycles,
+and 16 do not.
 
 The workload's six segments of W = 256 all counted before this became a
 rule, so its stimulus is unchanged and the throughput figure stays 31.50
