@@ -281,7 +281,8 @@ Reset
 ``rst_n`` is synchronous and active low, and needs the clock running. If it
 is first low in cycle t and first high again in cycle u, the block is in
 reset from cycle t+2 to cycle u+1, and ``s_axis_tready`` and
-``m_axis_tvalid`` are low in all those cycles. A beat transferred in cycle t
+``m_axis_tvalid`` are low in all those cycles. ``rst_n`` must stay low for at
+least two cycles (u >= t+2). A beat transferred in cycle t
 or t+1 is lost. A source may present a beat from cycle u on, the first cycle
 in which ``rst_n`` is high, and must hold it until ``s_axis_tready`` takes
 it once the block has left reset. The bench tests this access in its
@@ -292,8 +293,9 @@ Streams and latency
 -------------------
 
 - The first beat of a segment leaves exactly 57 cycles after the segment's
-  terminating input beat was transferred, with a free lane and the output
-  ready, for every segment. The DMA can schedule its writes against this
+  terminating input beat was transferred, with a free lane and no beat
+  waiting on ``m_axis_tready`` from cycle 0 until the segment's first beat,
+  for every segment. The DMA can schedule its writes against this
   figure. A segment whose drain met an output stall leaves later, with
   correct data.
 - The west input takes a beat at most every third cycle, because it looks at

@@ -170,8 +170,10 @@ Outcomes where requests meet
    * - block write and drain read on one segment-buffer RAM
      - cannot happen: a bank is written and drained in turn, never both
    * - ``rst_n`` low during a transfer
-     - a beat transferred in the first two cycles of reset is lost; the
-       ports then stay idle until the block leaves reset
+     - an input beat transferred in cycle t or t+1 is lost; an output beat
+       transferred then is a valid beat of its segment, and the rest of that
+       segment is not sent; the ports then stay idle until the block leaves
+       reset
 
 Timing at the ports
 -------------------
@@ -200,7 +202,8 @@ Reset
 -----
 
 There is one reset and one clock domain, so a reset always resets the whole
-block. The spec's reset section gives the cycles. After reset the active
+block. The spec's reset section gives the cycles. ``rst_n`` must stay low
+for at least two cycles (u >= t+2). After reset the active
 configuration is W = 256, tag 0 and unity scales, and the first beat
 presented in the first cycle after ``rst_n`` rises is taken once the block
 has left reset.
@@ -208,7 +211,8 @@ has left reset.
 Latency
 -------
 
-With a free lane and the output ready, the first beat of a segment leaves
-exactly 57 cycles after its terminating beat was transferred (``LATENCY``),
-for every segment. A segment whose drain met an output stall leaves later
+With a free lane and no beat waiting on ``m_axis_tready`` from cycle 0 until
+the segment's first beat, the first beat of a segment leaves exactly 57
+cycles after its terminating beat was transferred (``LATENCY``), for every
+segment. A segment whose drain met an output stall leaves later
 with correct data.

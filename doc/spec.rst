@@ -26,7 +26,8 @@ cycles, which is about two luma pixels per clock and enough for 8K60.
 The latency of a segment is counted from the cycle in which its terminating
 input beat is transferred (cycle 0) to the cycle in which the first beat of
 its first raster line is transferred on the east port. With a free lane and
-the output ready it is exactly ``LATENCY`` = 57 cycles for every segment, at
+no beat waiting on ``m_axis_tready`` from cycle 0 until the segment's first
+beat it is exactly ``LATENCY`` = 57 cycles for every segment, at
 every width and after any sequence of widths. The cycle budget below derives
 the figure.
 
@@ -84,8 +85,9 @@ beat. ``s_axis_tlast`` is checked against the count:
    * - ``tlast`` on the last counted beat
      - normal segment
    * - ``tlast`` on an earlier data beat (early)
-     - That beat terminates the segment. Its data are used, the rest of the
-       segment's blocks are zero, and the error flag is set.
+     - That beat terminates the segment. The bit stream after that beat
+       reads as zero, so a block that it starts keeps its bits, and the
+       error flag is set.
    * - no ``tlast`` on the last counted beat (late or missing)
      - The counted beat terminates the segment and the error flag is set.
        The data beats that follow are discarded up to and including the
@@ -132,7 +134,7 @@ Significance code:
    :header-rows: 1
 
    * - bits
-     - mask (bit i for scan position 4g+i)
+     - mask, written bit 3 to bit 0, bit i for scan position 4g+i
    * - ``b0`` = 0
      - 0000
    * - ``b0 b1`` = 1 0
@@ -478,10 +480,11 @@ lanes consume.
   only if, in addition, the segment's drain can start on time: no block is
   waiting in staging, of the two earlier segments on the segment's bank the
   older has drained, and with the output ready from cycle 0 the previous
-  segment's beats would all leave before cycle 55. The RTL may be conservative here. A later
-  acceptance only delays the segment; it never changes its latency.
-- On an early ``tlast`` the blocks that the beat's data complete and the zero
-  blocks after them are dispatched from the captured copy while the beat
+  segment's beats would all leave before cycle 55. The RTL may be
+  conservative here. A later acceptance only delays the segment; it never
+  changes its latency.
+- On an early ``tlast`` the blocks that the beat's data complete or start,
+  then zero blocks, are dispatched from the captured copy while the beat
   waits, each under the rules above, and the beat is taken one cycle before
   the segment's last block enters its lane.
 - The first data beat of a segment waits for the rule of the configuration
@@ -495,11 +498,12 @@ Parse lanes
 ~~~~~~~~~~~
 
 Lanes are loaded in a fixed rotation, lane ``seq mod LANES`` for block
-sequence number seq, so they finish in block order. Loads are at least 8
-cycles apart (8 x 5 = 40 is within 42), so each later unit sees one block at
-a time. A lane is loaded in the cycle in which it decodes its 42nd slot, so
-at full input the lanes never idle and throughput is exactly ``LANES``/42
-blocks per cycle.
+sequence number seq, so they finish in block order. seq counts every block
+dispatched since reset from 0, the zero blocks of an early ``tlast``
+included. Loads are at least 8 cycles apart (8 x 5 = 40 is within 42), so
+each later unit sees one block at a time. A lane is loaded in the cycle in
+which it decodes its 42nd slot, so at full input the lanes never idle and
+throughput is exactly ``LANES``/42 blocks per cycle.
 
 Each cycle a lane takes a window of 24 bits at its bit offset, decodes the
 symbol length and adds it to the offset. This loop is single-cycle. It has
@@ -666,13 +670,16 @@ spends in the column pass.
 ``rst_n`` is active low and synchronous. It is registered at the south edge
 and reaches every unit through one more register stage. If rst_n is first
 low in cycle t and first high again in cycle u, every unit is in reset from
-cycle t+2 to cycle u+1. ``s_axis_tready`` and ``m_axis_tvalid`` are low in all
-those cycles, because their registers take the reset one stage earlier. A
-beat transferred in cycle t or t+1 is lost. A source in reset may drop
-TVALID in cycle t while ``s_axis_tready`` is high; no transfer takes place,
-and the input does not act on the beat. The block then starts empty with
-the reset configuration. RAM contents are not reset, and no stale word is
-ever read, because a drain only starts once its segment is written.
+cycle t+2 to cycle u+1. ``rst_n`` must stay low for at least two cycles (u
+>= t+2). ``s_axis_tready`` and ``m_axis_tvalid`` are low in all those
+cycles, because their registers take the reset one stage earlier. An input
+beat transferred in cycle t or t+1 is lost. An output beat transferred then
+is a valid beat of its segment, and the rest of that segment is not sent. A
+source in reset may drop TVALID in cycle t while ``s_axis_tready`` is high;
+no transfer takes place, and the input does not act on the beat. The block
+then starts empty with the reset configuration. RAM contents are not reset,
+and no stale word is ever read, because a drain only starts once its segment
+is written.
 
 Full scan uses the kit's ``SDFH`` flops, which have only QN, so chains
 invert. Eight chains of about equal length are stitched by placement. The
