@@ -146,11 +146,12 @@ flow-place-report: flow-place
 
 # FLOORPLAN CHECK
 CHECK_ODB ?= $(FLOW_PLACED_ODB)
+CHECK_MISSES ?= flow/floorplan.misses
 CHECK_FLOORPLAN = CHECK_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb CHECK_CONFIG=flow/config.mk \
   openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
 
 check-floorplan:
-	CHECK_ODB=$(CHECK_ODB) $(CHECK_FLOORPLAN)
+	CHECK_ODB=$(CHECK_ODB) CHECK_MISSES=$(CHECK_MISSES) $(CHECK_FLOORPLAN)
 
 # The check must fail once the first west stream pin is moved to the east
 # edge, and fail for that reason.
@@ -164,6 +165,15 @@ check-floorplan-selftest:
 	fi
 	grep -x 'FAIL s_axis_\* on the west edge, horizontal layers: .*s_axis_tdata\[0\] (east.*' \
 	  $(FLOW_WORK)/selftest/check.log
+# A listed miss that passes fails the check, and so does a listed item
+# that matches no row.
+	printf 'die as DIE_AREA | passes\nno such row | none\n' > $(FLOW_WORK)/selftest/stale.misses
+	if CHECK_ODB=$(CHECK_ODB) CHECK_MISSES=$(FLOW_WORK)/selftest/stale.misses $(CHECK_FLOORPLAN) \
+	    > $(FLOW_WORK)/selftest/stale.log; then \
+	  echo "check_floorplan passed a stale list of misses"; exit 1; \
+	fi
+	grep -x 'FAIL die as DIE_AREA: passes but is listed as a miss (passes)' $(FLOW_WORK)/selftest/stale.log
+	grep -x "FAIL listed miss 'no such row' matches no row" $(FLOW_WORK)/selftest/stale.log
 
 # OWN CHECKS ON THE FINAL DATABASE
 # Targets of the specification and of release 1.1 that the sign-off command

@@ -1,9 +1,53 @@
 set failures 0
 
+# Listed misses: CHECK_MISSES names a file whose lines are "ITEM | reason",
+# ITEM the start of a row's text. A failing row so listed prints MISS and
+# does not fail the check; a listed row that passes is stale and fails, and
+# so does a listed item that no row reports.
+set misses {}
+if {[info exists ::env(CHECK_MISSES)] && $::env(CHECK_MISSES) ne ""} {
+  if {![file readable $::env(CHECK_MISSES)]} {
+    puts "FAIL input misses: $::env(CHECK_MISSES) is not readable"
+    puts "FLOORPLAN CHECK FAIL (1)"
+    exit 1
+  }
+  set list [open $::env(CHECK_MISSES)]
+  while {[gets $list line] >= 0} {
+    if {[regexp {^\s*(#.*)?$} $line]} {
+      continue
+    }
+    if {![regexp {^\s*(.+?)\s*\|\s*(\S.*?)\s*$} $line -> key reason]} {
+      puts "FAIL misses line not understood: $line"
+      puts "FLOORPLAN CHECK FAIL (1)"
+      exit 1
+    }
+    dict set misses $key $reason
+  }
+  close $list
+}
+set misses_seen {}
+
+proc listed {item} {
+  global misses misses_seen
+  dict for {key reason} $misses {
+    if {[string first $key $item] == 0} {
+      lappend misses_seen $key
+      return $reason
+    }
+  }
+  return ""
+}
+
 proc report {ok item {detail ""}} {
   global failures
-  if {$ok} {
+  set reason [listed $item]
+  if {$ok && $reason ne ""} {
+    puts "FAIL $item: passes but is listed as a miss ($reason)"
+    incr failures
+  } elseif {$ok} {
     puts "PASS $item"
+  } elseif {$reason ne ""} {
+    puts "MISS $item: $detail; listed: $reason"
   } else {
     puts "FAIL $item: $detail"
     incr failures
@@ -11,12 +55,23 @@ proc report {ok item {detail ""}} {
 }
 
 proc finish {} {
-  global failures
+  global failures misses misses_seen
+  dict for {key reason} $misses {
+    if {[lsearch -exact $misses_seen $key] < 0} {
+      puts "FAIL listed miss '$key' matches no row"
+      incr failures
+    }
+  }
   if {$failures} {
     puts "FLOORPLAN CHECK FAIL ($failures)"
     exit 1
   }
-  puts "FLOORPLAN CHECK PASS"
+  set listed [llength [lsort -unique $misses_seen]]
+  if {$listed} {
+    puts "FLOORPLAN CHECK PASS with $listed listed miss(es), see MISS rows"
+  } else {
+    puts "FLOORPLAN CHECK PASS"
+  }
   exit 0
 }
 
