@@ -374,9 +374,9 @@ ports take the budget of ``rst_n`` in mode func and half the shift period in
 mode shift.
 
 The parse-lane loop is a single-cycle path with no exception. Its routed
-slack at SS is 199.1 to 225.3 ps over the four lanes (release run R8,
-``make report-lane-loops``, written out as the lane report under
-``runs/``; R6: 220.3 to 263.0 ps).
+slack at SS is 158.1 to 200.5 ps over the four lanes (release run R19,
+``make report-lane-loops``, written out as the lane report,
+``runs/lane_report.rst``, with each lane's cell count and wire delay).
 
 Repair margins
 ~~~~~~~~~~~~~~
