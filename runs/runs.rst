@@ -309,6 +309,16 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 113,754
      - 14,655 (sign-off figure)
      - :doc:`r18_release`
+   * - R19
+     - clean ``make signoff`` of ``c2f1088`` (RTL: W = 8 throughput, withdrawn beat in reset), one commit from an empty build folder: SIGNOFF PASS, 27 checks, nine goals; own check-floorplan failed on utilization 52.96% (listed miss from ``dbaf7e0``); release 1.2
+     - +19.3 (sign-off; routed base +2.8)
+     - 0
+     - +6.0 at FF
+     - 0
+     - router 0; sign-off routing 0; deck 0 (87 of 435 windows)
+     - 112,839
+     - 14,576 (sign-off figure)
+     - :doc:`r19_release`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the

@@ -1,18 +1,18 @@
 name,figure,value
 royan_crf,bench_cycles_per_area,31.5
 royan_crf,bench_latency_cycles,57
-royan_crf,cell_area_um2,14655
-royan_crf,cell_leakage_mw,0.179419
-royan_crf,cell_power_mw,21.3819
+royan_crf,cell_area_um2,14576.3
+royan_crf,cell_leakage_mw,0.162289
+royan_crf,cell_power_mw,21.504
 royan_crf,core_area_um2,39849.8
 royan_crf,die_area_um2,42633.8
 royan_crf,excepted_endpoints,0
 royan_crf,exceptions,1
-royan_crf,hold_slack_ns,0.003678
+royan_crf,hold_slack_ns,0.005983
 royan_crf,latency_spread_cycles,0
 royan_crf,period_ns,0.943
-royan_crf,power_mw,58.691
-royan_crf,setup_slack_ns,0.011832
-royan_crf,synth_cells,112886
-royan_crf,timed_endpoints,44958
-royan_crf,wire_length_um,625574
+royan_crf,power_mw,58.8067
+royan_crf,setup_slack_ns,0.019335
+royan_crf,synth_cells,112367
+royan_crf,timed_endpoints,45163
+royan_crf,wire_length_um,627032
