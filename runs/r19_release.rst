@@ -120,10 +120,14 @@ on 87 of 435 windows (28,463 in 16 stock rules, not judged); rtl proof: 10
 of 27,398 compare points on 20,000 random cycles; mutants: the same
 survivors as 1.1 (18; control 100 and 108).
 
-Not run in R19's clone at the time of this record: ``signoff --release``
-from the project's checkout (started after the verdict) and the hand-off
-views' check (``make handoff-check``); the integration notes keep release
-1.1's figures until they have run.
+After the verdict, ``make handoff-links handoff-sdc handoff-models
+handoff-netlist HANDOFF_RUN=R19`` (2 threads, niced) and ``make
+handoff-check`` ran in R19's clone: **HANDOFF CHECK PASS**, 54 of 54 rows
+(``runs/excerpts/r19_handoff_check.rpt``). The integration notes were not
+yet redrawn from these views and keep release 1.1's figures.
+``signoff --release`` from the project's checkout on R19's database was
+started after the verdict and had not ended when this record was
+committed.
 
 Open after R19
 --------------

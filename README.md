@@ -107,9 +107,11 @@ at floorplan is 52.96%, a listed miss of the floorplan check (above); the
 routed base is only +2.8 ps over 0 before the ECO stage; hold at FF is
 +6.0 ps, thin for flat timing in a chip; the clock-pin slew is 51.6 ps
 against 60 (R18: 35.8); the integration notes ([doc/integration.rst](doc/integration.rst))
-still give release 1.1's figures (R18): R19's hand-off views were being
-written when these figures were committed and their check has not been
-read; `signoff --release` on R19's database had not ended either. The
+still give release 1.1's figures (R18), although `make handoff-links
+handoff-sdc handoff-models handoff-netlist HANDOFF_RUN=R19` and `make
+handoff-check` ran in R19's clone after its sign-off and the check passes
+54 of 54 rows ([excerpt](runs/excerpts/r19_handoff_check.rpt)); `signoff
+--release` on R19's database had not ended when this was committed. The
 weaknesses of 1.1 below (DRC on sampled windows, RAMs with typical-only
 views, the rtl proof's 10 compare points on random cycles, cell count 2.3
 times the estimate, the ECO trim reading the slow corner only) stand for
