@@ -46,13 +46,14 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/function
 
 # The sign-off bench runs with the planned four lanes; this repeats the
-# throughput and latency runs with five, W = 8 included.
+# throughput and latency runs with five, W = 8 and the drain-order run
+# (chain) included.
 bench-lanes5:
 	mkdir -p build/lanes5
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DCRF_LANES=5 -j $(THREADS) \
 	  --top-module royan_crf_tb --Mdir build/lanes5/obj -Irtl \
 	  $(RTL) $(MODELS) scripts/sim/icg_model.sv tb/royan_crf_tb.sv -o bench > build/lanes5/build.log
-	for run in workload widths narrow; do \
+	for run in workload widths narrow chain; do \
 	  build/lanes5/obj/bench +test=$$run +period_ns=0.943 > build/lanes5/$$run.log; \
 	  grep -v '^- ' build/lanes5/$$run.log | tail -1 | grep -qx 'BENCH PASS' || { echo "lanes5 $$run failed"; exit 1; }; \
 	done

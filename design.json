@@ -40,7 +40,8 @@
       "+test=reset",
       "+test=random",
       "+test=narrow",
-      "+test=withdraw"
+      "+test=withdraw",
+      "+test=chain"
     ]
   },
   "spec": "doc/spec.rst",

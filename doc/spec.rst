@@ -480,7 +480,11 @@ lanes consume.
   only if, in addition, the segment's drain can start on time: no block is
   waiting in staging, of the two earlier segments on the segment's bank the
   older has drained, and with the output ready from cycle 0 the previous
-  segment's beats would all leave before cycle 55. The RTL may be
+  segment's beats would all leave before cycle 55 and the segment's bank
+  would be free of the newer of the two by cycle 46 - 4 x LANES (30 with
+  four lanes, 26 with five). Drains run in order, each from the later of its
+  due cycle and the end of the drain before it, so both figures count every
+  drain that still waits or runs up to that segment's. The RTL may be
   conservative here. A later acceptance only delays the segment; it never
   changes its latency.
 - On an early ``tlast`` the blocks that the beat's data complete or start,
@@ -605,11 +609,14 @@ lines), split 3 + 3 + 2 over the RAMs at every width, so it is written in 3
 cycles.
 
 A segment's blocks are written only once its bank has drained the segment
-before; a block that comes earlier waits in staging. With the output ready
-none does, because the bank's previous segment has drained by cycle 54 after
-the previous terminating beat, and the segment's first block is loaded at
-least 8 cycles after that beat. A segment may therefore terminate while its
-bank still drains. The drain of a segment reads its first beat at cycle 55, after its
+before; a block that comes earlier waits in staging. At the terminating beat
+no block waits there, and at most LANES + 1 blocks of the segment are not
+yet written: one in each lane and one written into staging in the cycle
+before. The beat is taken only if, with the output ready from then on, the
+bank is free by cycle 46 - 4 x LANES (Input acceptance). Staging reads keep
+three cycles apart and give way to a staging write, so those blocks are read
+by cycle 45 and written by cycle 54. A segment may therefore terminate while
+its bank still drains. The drain of a segment reads its first beat at cycle 55, after its
 last block is written, one beat per cycle with the output ready. An
 assertion checks that no drain starts before all 3W/8 blocks of its segment
 are written. With the output stalled the drain starts later and the data stay

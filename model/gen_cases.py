@@ -324,6 +324,43 @@ def case_withdraw():
     return beats
 
 
+# DRAINS IN ORDER
+def case_chain():
+    # A (W = 256) and B (W = 32) share no bank; C (W = 8) is A's next on
+    # bank 0. The output stalls after B's terminating beat, so A's drain, and
+    # B's and C's behind it, start late: C's terminating beat must wait until
+    # both would end in time.
+    beats = [config_beat(256, 0xE1, REALISTIC)]
+    beats += segment_beats(image_segment(1300, 256, REALISTIC, "natural"))
+    beats.append(config_beat(32, 0xE2, REALISTIC))
+    beats += segment_beats(image_segment(1301, 32, REALISTIC, "edges"))
+    beats.append(config_beat(8, 0xE3, REALISTIC))
+    beats += segment_beats(image_segment(1302, 8, REALISTIC, "gradient"))
+    return beats
+
+
+def case_chain_random():
+    # A wide segment and two narrow ones in turn at full input, for a sink
+    # whose ready changes: every segment that finds the output ready from its
+    # terminating beat on gives the latency.
+    rng = np.random.default_rng(1310)
+    beats = []
+    previous = None
+    styles = ("natural", "gradient", "edges")
+    for k in range(72):
+        # Rounds of a wide segment and two narrow ones
+        if k % 3 == 0:
+            width = int(rng.choice([32, 64, 128, 192, 256]))
+        else:
+            width = int(rng.choice([8, 8, 16, 16, 24, 32]))
+        if width != previous:
+            scales = scale_table(rng)
+            beats.append(config_beat(width, int(rng.integers(0, 256)), scales))
+            previous = width
+        beats += segment_beats(image_segment(1310 + k, width, scales, styles[k % 3]))
+    return beats
+
+
 # RANDOM TRAFFIC
 def random_block(rng, kind):
     levels = [0] * 32
@@ -381,6 +418,8 @@ CASES = {
     "random": case_random,
     "narrow": case_narrow,
     "withdraw": case_withdraw,
+    "chain": case_chain,
+    "chain_random": case_chain_random,
 }
 
 

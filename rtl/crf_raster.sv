@@ -25,6 +25,10 @@ module crf_raster
   localparam logic [3:0] LAST_LINE = 4'd11;
   localparam int QUEUE_BEATS = 4;         // bound on beats queued at the output or in flight
   localparam logic [9:0] SINCE_LIMIT = 10'h3ff;
+  // Cycle after the terminating beat by which the bank must be free of the
+  // older segment: LANES blocks ahead of the last one, read at most 4 cycles
+  // apart from then on, the last of them by cycle 42 (TERMINATION CHECK).
+  localparam int FREE_BY = 42 - 4 * (LANES - 1);
 
   // Word (row, half) of a block lies in RAM (first + row + half) mod 3. Step t
   // writes the t-th word of each RAM's list, so the words split 3 + 3 + 2.
@@ -393,25 +397,64 @@ module crf_raster
 
   // TERMINATION CHECK
   // A terminating beat may go when its slot is free (the segment four
-  // terminations back has drained), no block waits in staging, and the
-  // previous segment's drain would issue its last read by cycle 54 with the
-  // output ready. Drains run in order, so every earlier drain ends by then
-  // too. The check is registered per slot, so it asks for the due wait, the
-  // beats left and the output queue to add up to 54 one cycle early.
+  // terminations back has drained), no block waits in staging, and, with
+  // the output ready from that beat on, the previous segment's drain would
+  // issue its last read by cycle 54. Drains run in order: a slot's drain
+  // starts at the later of its due cycle and the end of the drains before
+  // it, so the previous segment's drain ends at
+  //   max over the slots k that still wait or drain, up to the previous
+  //   one: due_wait[k] + the beats left of k and of every slot after it.
+  // The check asks that sum to fit for each of them: the previous slot and
+  // the two before it, as far as they are still in use (the slot before
+  // those is the one the terminating beat takes, which must be free). The
+  // check is registered per slot, so it asks for the sum and the output
+  // queue to fit in 54 cycles one cycle early; the sums only fall from one
+  // cycle to the next.
+  // The new segment's blocks enter its bank only once the older of the two
+  // earlier segments on that bank has drained; until then they wait in
+  // staging. At the terminating beat none waits there, and at most LANES + 1
+  // blocks of the segment are not yet written: one written into staging in
+  // the cycle before and one in each lane, the last of them in the lane
+  // loaded in cycle 1, which reaches staging in cycle 44 and must be read in
+  // cycle 45 (Cycle budget). Staging reads keep three cycles apart and give
+  // way to a staging write, so the blocks ahead of the last one are all read
+  // by cycle 42 if the bank is free by cycle FREE_BY. The check therefore
+  // asks the same sums for the bank's older slot, the slot before the
+  // previous one, and the slot before that, to fit in FREE_BY cycles.
   // Before a segment's first block arrives its width is unknown. Its blocks
-  // entered lanes at least LOAD_SPACING cycles apart after the previous
+  // entered lanes at least LOAD_SPACING cycles after the previous
   // terminating beat, which bounds its drain by since / 2 + 4 beats.
-  // The bank itself is not needed at the terminating beat: with the output
-  // ready, the previous segment of the bank has drained by cycle 54 after the
-  // previous terminating beat, before the first block of this segment, loaded
-  // at least LOAD_SPACING cycles after that beat, reaches the buffer. A block
-  // that finds its bank busy waits in staging.
-  logic [3:0] in_time;                    // a termination after slot s's segment is in time
-  logic [1:0] last_slot;                  // slot of the previous terminating beat
-  logic [9:0] bound_full;
+  // A segment's blocks enter its bank once the bank's previous segment has
+  // drained; until then they wait in staging, and a terminating beat waits
+  // for staging to be empty.
+  logic [3:0]       in_time;              // a termination after slot s's segment is in time
+  logic [1:0]       last_slot;            // slot of the previous terminating beat
+  logic [9:0]       bound_full;
+  logic [3:0][8:0]  slot_left;            // beats the slot's drain has still to read, 0 if free
+  logic [3:0][9:0]  slot_span;            // its due wait and its beats
+  logic [3:0][9:0]  pair_left;            // beats left of the slot and the one before it
 
   assign bound_full = since_term / 10'(LOAD_SPACING / 4) + 10'd4;
   assign bound_next = bound_full > 10'd384 ? 9'd384 : 9'(bound_full);
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic       slot_bank;
+      logic       known;
+      logic [8:0] total;
+
+      // The bank holds this slot's segment unless the bank's older slot
+      // has not drained yet.
+      slot_bank = 1'(s);
+      known = width_known[slot_bank] && !term_seen[s ^ 2];
+      total = known ? 9'(bank_width[slot_bank]) * 9'd12 + 9'd12 : beat_bound[s];
+      slot_left[s] = term_seen[s] ? total - (drain_slot == 2'(s) ? drained : 9'd0) : 9'd0;
+      slot_span[s] = 10'(due_wait[s]) + 10'(slot_left[s]);
+    end
+    for (int s = 0; s < 4; s++) begin
+      pair_left[s] = 10'(slot_left[s]) + 10'(slot_left[2'(s - 1)]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -428,22 +471,23 @@ module crf_raster
         since_term <= since_term + 10'd1;
       end
       for (int s = 0; s < 4; s++) begin
-        logic       slot_bank;
-        logic       known;
-        logic [8:0] total;
-        logic [8:0] left;
+        logic [1:0] one_back;
+        logic [1:0] two_back;
 
-        // The bank holds this slot's segment unless the bank's older slot
-        // has not drained yet.
-        slot_bank = 1'(s);
-        known = width_known[slot_bank] && !term_seen[s ^ 2];
-        total = known ? 9'(bank_width[slot_bank]) * 9'd12 + 9'd12 : beat_bound[s];
-        left = total - (drain_slot == 2'(s) ? drained : 9'd0);
+        one_back = 2'(s - 1);
+        two_back = 2'(s - 2);
         if (seg_term && term_slot == 2'(s)) begin
           in_time[s] <= 1'b0;
         end else begin
           in_time[s] <= !term_seen[s]
-                     || 11'(due_wait[s]) + 11'(left) + 11'(QUEUE_BEATS) <= 11'(DRAIN_START - 1);
+                     || (11'(slot_span[s]) + 11'(QUEUE_BEATS) <= 11'(DRAIN_START - 1)
+                         && 11'(slot_span[one_back]) + 11'(slot_left[s]) + 11'(QUEUE_BEATS)
+                            <= 11'(DRAIN_START - 1)
+                         && 11'(slot_span[two_back]) + 11'(pair_left[s]) + 11'(QUEUE_BEATS)
+                            <= 11'(DRAIN_START - 1)
+                         && 11'(slot_span[one_back]) + 11'(QUEUE_BEATS) <= 11'(FREE_BY - 1)
+                         && 11'(slot_span[two_back]) + 11'(slot_left[one_back]) + 11'(QUEUE_BEATS)
+                            <= 11'(FREE_BY - 1));
         end
       end
     end

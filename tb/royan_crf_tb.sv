@@ -20,7 +20,7 @@ module royan_crf_tb;
   localparam int LANES = `CRF_LANES;       // parse lanes of the design under test
 
   typedef enum int {GAP_NONE, GAP_RANDOM, GAP_BLOCKS} gap_mode_t;
-  typedef enum int {READY_ALWAYS, READY_RANDOM} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STALLS} ready_mode_t;
 
   // DUT
   logic         clk = 1'b0;
@@ -502,16 +502,36 @@ module royan_crf_tb;
   int burst_left = 0;
   int burst_kind = 0;                      // 0 ready, 1 random, 2 held low
   int ready_percent = 100;
+  int sink_inputs = 0;                     // input beats transferred in this case
+  int hold_segment = -1;                   // segment whose terminating beat starts a hold
+  int hold_cycles = 0;                     // cycles of m_axis_tready low after that beat
+  int hold_last = -1;                      // last edge that drives m_axis_tready low
+  int stalls_guard = -1;                   // no new stall before this cycle (READY_STALLS)
 
   always @(posedge clk) begin : sink
     logic ready;
+    bit   term_now;                        // a terminating beat transferred in this cycle
 
     if (sink_phase != phase) begin
       sink_phase = phase;
       sink_count = 0;
+      sink_inputs = 0;
+      hold_last = -1;
+      stalls_guard = -1;
     end
     if (m_axis_tvalid && m_axis_tready)
       sink_count++;
+    // The terminating beat of hold_segment transferred in this cycle: tready
+    // is low in the next hold_cycles cycles.
+    term_now = 1'b0;
+    if (s_axis_tvalid && s_axis_tready && rst_n) begin
+      if (hold_segment >= 0 && hold_segment < seg_total && sink_inputs == seg_term[hold_segment])
+        hold_last = cycle + hold_cycles - 1;
+      for (int k = 0; k < seg_total; k++)
+        if (sink_inputs == seg_term[k])
+          term_now = 1'b1;
+      sink_inputs++;
+    end
 
     ready = 1'b1;
     if (ready_mode == READY_RANDOM) begin
@@ -523,8 +543,15 @@ module royan_crf_tb;
       end
       burst_left--;
       ready = burst_kind == 0 || (burst_kind == 1 && $urandom_range(0, 99) < ready_percent);
+    end else if (ready_mode == READY_STALLS) begin
+      // After half the terminating beats, chosen at random, a stall of 8 to
+      // 54 cycles, then the output stays ready for at least 150 cycles.
+      if (term_now && cycle > stalls_guard && $urandom_range(0, 1) == 1) begin
+        hold_last = cycle + $urandom_range(8, 54) - 1;
+        stalls_guard = hold_last + 150;
+      end
     end
-    if (sink_count >= stall_from)
+    if (sink_count >= stall_from || cycle <= hold_last)
       ready = 1'b0;
     m_axis_tready <= ready;
   end
@@ -758,6 +785,49 @@ module royan_crf_tb;
     finish_case();
   endtask
 
+  // Drains run in order, so a terminating beat must wait for every drain
+  // before the previous segment's, not for that one alone. Case chain:
+  // segment A (W = 256, bank 0), B (W = 32, bank 1), C (W = 8, bank 0).
+  // B's terminating beat goes while A still drains; m_axis_tready is then
+  // low for 52 cycles, so A's drain, and B's behind it, end late. From cycle
+  // 53 after B's terminating beat on, the output is ready, and C, whose
+  // terminating beat the input takes after that, must give the latency.
+  // Case chain_random follows without a reset: 72 segments of W = 8 to 256,
+  // in rounds of a wide one and two of 8 to 32, at full input. After half
+  // the terminating beats, at random, m_axis_tready is low for 8 to 54
+  // cycles and then high for at least 150. Every segment that finds the
+  // output ready from its terminating beat to its first beat gives the
+  // latency, and at least a third of them must qualify.
+  task automatic run_chain();
+    int left;
+    int counted;
+
+    hold_segment = 1;
+    hold_cycles = 52;
+    while (term_seen < 2)
+      @(negedge clk);
+    left = seg_first[1] - out_done;
+    note($sformatf("CHAIN segment 1 terminated at cycle %0d with %0d beats of segment 0 still to leave",
+                   term_cycle[1], left));
+    if (left < 24)
+      error($sformatf("segment 1 terminated with only %0d beats of segment 0 left: the case misses its condition",
+                      left));
+    while (term_seen < 3)
+      @(negedge clk);
+    note($sformatf("CHAIN segment 2 terminated %0d cycles after segment 1", term_cycle[2] - term_cycle[1]));
+    finish_case();
+    if (first_seen < 3 || stalled[2])
+      error("segment 2 did not give a latency with the output ready");
+    hold_segment = -1;
+
+    start_case("chain_random", GAP_NONE, READY_STALLS);
+    counted = latency_count;
+    finish_case();
+    note($sformatf("CHAIN_RANDOM %0d of %0d segments found the output ready", latency_count - counted, seg_total));
+    if (3 * (latency_count - counted) < seg_total)
+      error("too few segments of chain_random found the output ready");
+  endtask
+
   // MAIN
   initial begin : main
     string       test;
@@ -810,6 +880,10 @@ module royan_crf_tb;
       "withdraw": begin
         reset_into(10, "withdraw", GAP_NONE, READY_ALWAYS);
         run_withdraw();
+      end
+      "chain": begin
+        reset_into(10, "chain", GAP_NONE, READY_ALWAYS);
+        run_chain();
       end
       default:
         error($sformatf("unknown test '%s'", test));
