@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/royan_crf.toml
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 MODELS := tb/models/fakeram7_64x256.sv tb/models/fakeram_256x64.sv
 
-.PHONY: test ci model-test cases cases-check function bench-lanes5 mutants early signoff \
+.PHONY: test ci model-test cases cases-check function bench-lanes5 bench-chain mutants early signoff \
   ir-sources ir-sources-check signoff-checks clean \
   scan-sim scan-sim-selftest reset-x reset-x-sim reset-x-selftest
 
@@ -25,7 +25,7 @@ test ci:
 .PHONY: function-checks flow-checks pending-judge-selftest
 function-checks:
 	$(MAKE) cases-check model-test
-	$(MAKE) function bench-lanes5 reset-x reset-x-selftest bench-probe bench-probe-selftest pending-judge-selftest
+	$(MAKE) function bench-lanes5 bench-chain reset-x reset-x-selftest bench-probe bench-probe-selftest pending-judge-selftest
 
 flow-checks:
 	$(MAKE) $(CI_FLOW) flow-ci-place
@@ -58,6 +58,18 @@ bench-lanes5:
 	  grep -v '^- ' build/lanes5/$$run.log | tail -1 | grep -qx 'BENCH PASS' || { echo "lanes5 $$run failed"; exit 1; }; \
 	done
 	grep -h '^FIGURE\|^NARROW' build/lanes5/*.log
+
+# The drain-order run on its own top (tb/royan_crf_chain_tb.sv), four lanes:
+# the sign-off bench holds at most twelve runs, all taken.
+bench-chain:
+	mkdir -p build/chain
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --top-module royan_crf_chain_tb --Mdir build/chain/obj -Irtl \
+	  $(RTL) $(MODELS) scripts/sim/icg_model.sv tb/royan_crf_tb.sv tb/royan_crf_chain_tb.sv \
+	  -o bench > build/chain/build.log
+	build/chain/obj/bench +test=chain +period_ns=0.943 > build/chain/chain.log
+	grep -v '^- ' build/chain/chain.log | tail -1 | grep -qx 'BENCH PASS' || { echo "bench-chain failed"; exit 1; }
+	grep -h '^CHAIN\|^LATENCY [0-9]' build/chain/chain.log
 
 # INTERNAL CHECKS
 # The sign-off bench sees only the ports, where the column pass's clock gate

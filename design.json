@@ -40,8 +40,7 @@
       "+test=reset",
       "+test=random",
       "+test=narrow",
-      "+test=withdraw",
-      "+test=chain"
+      "+test=withdraw"
     ]
   },
   "spec": "doc/spec.rst",

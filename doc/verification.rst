@@ -71,6 +71,12 @@ terminating input beat and of its first output beat (``.seg.hex``).
      - one configuration beat for W = 8, then 80 segments of W = 8
    * - ``withdraw``
      - a configuration beat for W = 16, then 2 segments of W = 16
+   * - ``chain``
+     - A (W = 256, bank 0), B (W = 32, bank 1), C (W = 8, bank 0), each
+       with its own configuration
+   * - ``chain_random``
+     - 72 segments in rounds of one of W = 32 to 256 and two of W = 8 to 32,
+       a configuration at every change of width
 
 Testbench runs
 --------------
@@ -132,13 +138,26 @@ below). A watchdog ends a run that stops moving.
        (``s_axis_tvalid`` low, ``s_axis_tuser`` high, ``s_axis_tready``
        high) and ``rst_n`` low for two cycles from it; then a third time
      - a beat withdrawn by a source in reset is not acted on
+   * - ``chain``
+     - ``chain`` back-to-back, output ready until B's terminating beat and
+       low in the 52 cycles after it, so A's drain and B's behind it start
+       late; prints a ``CHAIN`` line with A's beats still to leave at B's
+       terminating beat (fails below 24) and the cycles from B's to C's
+       terminating beat; C must count. Then ``chain_random`` without a
+       reset, back-to-back, with ``m_axis_tready`` low for 8 to 54 cycles
+       after half the terminating beats (chosen at random) and high for at
+       least 150 cycles after each such stall; at least a third of its
+       segments must count
+     - a terminating beat waits for every drain before the previous
+       segment's, and for its bank, after an output stall (Input
+       acceptance)
 
 In the cycle of the withdrawn beat, the monitor leaves out its two rules on
 the source (a waiting beat held, no ``s_axis_tready`` without a beat), since
 a source in reset may drop its beat.
 
-``make bench-lanes5`` repeats ``workload``, ``widths`` and ``narrow`` with
-``LANES`` = 5 (DR3).
+``make bench-lanes5`` repeats ``workload``, ``widths``, ``narrow`` and
+``chain`` with ``LANES`` = 5 (DR3).
 
 Latency
 -------

@@ -100,3 +100,13 @@ max = 0.025
 [[goal]]
 figure = "cell_leakage_mw"
 value = "leakage_power_mw - 1.03"      # the RAMs' leakage at TT
+
+# DRAIN-ORDER RUN
+# The bench holds at most twelve runs, all taken. The drain-order run
+# (+test=chain) runs on the same bench under a top of its own, for the
+# coverage and mutant checks; make bench-chain and make bench-lanes5 run it
+# at four and five lanes in CI.
+[[extra_bench]]
+top = "royan_crf_chain_tb"
+files = ["tb/royan_crf_chain_tb.sv", "tb/royan_crf_tb.sv"]
+plusargs = ["+test=chain"]
