@@ -202,8 +202,10 @@ Second round
        blocks still wait in staging for their bank, so the drain starts
        before they are written.
      - high
-     - The terminating beat also needs an empty staging queue and its own
-       bank drained.
+     - The terminating beat also needs an empty staging queue, and, with
+       the output ready from then on, its bank free of the bank's previous
+       segment by cycle 46 - 4 x ``LANES`` (specification, Input
+       acceptance). Blocks that come earlier wait in staging.
    * - R2.2
      - An early ``tlast`` at W = 256 on beat 10 leaves 88 zero blocks that
        cannot be written within 64 cycles.
@@ -273,6 +275,62 @@ Second round
      - Bit-exact, and every segment after them at 57 cycles. Model tests
        pass.
      - function checks, ``make model-test``
+
+Later changes
+-------------
+
+A change of the architecture after the first release gets the same review
+against the requirements. Each row below is a case that a released RTL
+failed, the fix, and the run that shows the fix at work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 50
+
+   * - id
+     - failing case
+     - severity
+     - fix
+   * - L1
+     - Release 1.2 (commit ``c2f1088``) let a terminating beat go when the
+       previous segment's drain alone would end by cycle 54, as if it started
+       at its own due cycle. Drains run in order. A (W = 256), B (W = 32) and
+       C (W = 8), with ``m_axis_tready`` low in the 52 cycles after B's
+       terminating beat while A still has 49 beats to leave: C's terminating
+       beat is taken 55 cycles after B's, and C leaves 95 cycles after it
+       with the output ready all that time. C's blocks also wait in staging
+       for A's bank.
+     - high
+     - The check sums, for every slot that still waits or drains up to the
+       previous segment's, its due wait and the beats left of it and of
+       every later slot, each sum within 54 cycles with the output queue;
+       and the same sums up to the new segment's bank's previous segment
+       within 46 - 4 x ``LANES`` cycles, so the blocks still in lanes are
+       written by cycle 54 (specification, Input acceptance and
+       Tile-to-raster).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 42 16
+
+   * - id
+     - test or run
+     - outcome
+     - run
+   * - L1
+     - ``chain`` (the case above, then ``chain_random``: 72 segments at full
+       input, ``m_axis_tready`` low for 8 to 54 cycles after half the
+       terminating beats), on its own top (the sign-off bench holds twelve
+       runs), at four lanes (``make bench-chain``) and five (``make
+       bench-lanes5``)
+     - RTL of release 1.2: C at 95 cycles, BENCH FAIL; at four lanes its
+       random part also fails on each of the 7 seeds tried, with latencies
+       of 58 to 88 cycles. RTL of ``1b5bac1``: C's
+       terminating beat waits 105 cycles after B's and C leaves at 57;
+       BENCH PASS at four and five lanes on 40 seeds each. The chain sums
+       alone, without the bank term, failed the random part at five lanes
+       (61 to 63 cycles on 6 of 25 seeds).
+     - ``make bench-chain``, ``make bench-lanes5``, R20
 
 Budgets
 -------

@@ -430,30 +430,38 @@ module crf_raster
   logic [3:0]       in_time;              // a termination after slot s's segment is in time
   logic [1:0]       last_slot;            // slot of the previous terminating beat
   logic [9:0]       bound_full;
-  logic [3:0][8:0]  slot_left;            // beats the slot's drain has still to read, 0 if free
-  logic [3:0][9:0]  slot_span;            // its due wait and its beats
-  logic [3:0][9:0]  pair_left;            // beats left of the slot and the one before it
+  logic [3:0][10:0] slot_left;            // beats the slot's drain has still to read, 0 if free
+  logic [3:0][10:0] slot_span;            // its due wait and its beats
+  logic [3:0]       fits;                 // every sum for slot s as the previous slot fits
 
   assign bound_full = since_term / 10'(LOAD_SPACING / 4) + 10'd4;
   assign bound_next = bound_full > 10'd384 ? 9'd384 : 9'(bound_full);
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      logic       slot_bank;
-      logic       known;
-      logic [8:0] total;
+  for (genvar s = 0; s < 4; s++) begin : g_slot
+    localparam int BANK = s % 2;
+    localparam int OLDER = (s + 2) % 4;   // the bank's other slot
+    localparam int ONE_BACK = (s + 3) % 4;
+    localparam int TWO_BACK = (s + 2) % 4;
+    localparam logic [10:0] DRAIN_FIT = 11'(DRAIN_START - 1 - QUEUE_BEATS);
+    localparam logic [10:0] FREE_FIT = 11'(FREE_BY - 1 - QUEUE_BEATS);
 
-      // The bank holds this slot's segment unless the bank's older slot
-      // has not drained yet.
-      slot_bank = 1'(s);
-      known = width_known[slot_bank] && !term_seen[s ^ 2];
-      total = known ? 9'(bank_width[slot_bank]) * 9'd12 + 9'd12 : beat_bound[s];
-      slot_left[s] = term_seen[s] ? total - (drain_slot == 2'(s) ? drained : 9'd0) : 9'd0;
-      slot_span[s] = 10'(due_wait[s]) + 10'(slot_left[s]);
-    end
-    for (int s = 0; s < 4; s++) begin
-      pair_left[s] = 10'(slot_left[s]) + 10'(slot_left[2'(s - 1)]);
-    end
+    logic       known;
+    logic [8:0] total;
+    logic [8:0] left;
+
+    // The bank holds this slot's segment unless the bank's older slot has
+    // not drained yet.
+    assign known = width_known[BANK] && !term_seen[OLDER];
+    assign total = known ? 9'(bank_width[BANK]) * 9'd12 + 9'd12 : beat_bound[s];
+    assign left = total - (drain_slot == 2'(s) ? drained : 9'd0);
+    assign slot_left[s] = term_seen[s] ? 11'(left) : 11'd0;
+    assign slot_span[s] = 11'(due_wait[s]) + slot_left[s];
+
+    assign fits[s] = slot_span[s] <= DRAIN_FIT
+                  && slot_span[ONE_BACK] + slot_left[s] <= DRAIN_FIT
+                  && slot_span[TWO_BACK] + slot_left[ONE_BACK] + slot_left[s] <= DRAIN_FIT
+                  && slot_span[ONE_BACK] <= FREE_FIT
+                  && slot_span[TWO_BACK] + slot_left[ONE_BACK] <= FREE_FIT;
   end
 
   always_ff @(posedge clk) begin
@@ -471,23 +479,10 @@ module crf_raster
         since_term <= since_term + 10'd1;
       end
       for (int s = 0; s < 4; s++) begin
-        logic [1:0] one_back;
-        logic [1:0] two_back;
-
-        one_back = 2'(s - 1);
-        two_back = 2'(s - 2);
         if (seg_term && term_slot == 2'(s)) begin
           in_time[s] <= 1'b0;
         end else begin
-          in_time[s] <= !term_seen[s]
-                     || (11'(slot_span[s]) + 11'(QUEUE_BEATS) <= 11'(DRAIN_START - 1)
-                         && 11'(slot_span[one_back]) + 11'(slot_left[s]) + 11'(QUEUE_BEATS)
-                            <= 11'(DRAIN_START - 1)
-                         && 11'(slot_span[two_back]) + 11'(pair_left[s]) + 11'(QUEUE_BEATS)
-                            <= 11'(DRAIN_START - 1)
-                         && 11'(slot_span[one_back]) + 11'(QUEUE_BEATS) <= 11'(FREE_BY - 1)
-                         && 11'(slot_span[two_back]) + 11'(slot_left[one_back]) + 11'(QUEUE_BEATS)
-                            <= 11'(FREE_BY - 1));
+          in_time[s] <= !term_seen[s] || fits[s];
         end
       end
     end
