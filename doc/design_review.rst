@@ -325,7 +325,7 @@ failed, the fix, and the run that shows the fix at work.
        bench-lanes5``)
      - RTL of release 1.2: C at 95 cycles, BENCH FAIL; at four lanes its
        random part also fails on each of the 7 seeds tried, with latencies
-       of 58 to 88 cycles. RTL of ``1b5bac1``: C's
+       of 58 to 88 cycles. RTL of ``19e2f91``: C's
        terminating beat waits 105 cycles after B's and C leaves at 57;
        BENCH PASS at four and five lanes on 40 seeds each. The chain sums
        alone, without the bank term, failed the random part at five lanes

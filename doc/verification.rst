@@ -215,7 +215,10 @@ Mutants
 -------
 
 The sign-off mutant check runs on every landing, and its draw follows the
-RTL. On the RTL of release 1.1 (commit ``b55685d``, and the same on
+RTL. On the RTL of release 1.3 (``make function`` on commit ``19e2f91``,
+with ``chain`` as an extra bench) the bench catches 29 of 30 mutants and
+18 of 20 in control logic, and the three survivors are the first three
+below. On the RTL of release 1.1 (commit ``b55685d``, and the same on
 ``8480247`` in CI's ``make function``) the bench catches 29 of 30 mutants
 over all modules and 18 of 20 in control logic, against bars of 26 and 14;
 the check proves one more control mutant equivalent (``since_load[3]``
@@ -260,8 +263,8 @@ its own and adds two checks by hierarchical name:
 - the predictor's ``mean`` changes only at the edge that ends the cycle
   after a luma bottom block enters the predictor
 
-``make bench-probe`` runs every bench test with these checks on the RTL, and
-all ten pass. ``make bench-probe-selftest`` applies each of the two mutants
+``make bench-probe`` runs every bench test of the sign-off bench with these
+checks on the RTL, and all twelve pass. ``make bench-probe-selftest`` applies each of the two mutants
 to a copy of the RTL with a patch from ``tb/selftest/`` and must see the run
 fail with its check's message. The gate check fires in the first reset
 cycle, where the mutated gate is off, and the mean check in the first reset,
