@@ -319,6 +319,16 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 112,839
      - 14,576 (sign-off figure)
      - :doc:`r19_release`
+   * - R20
+     - clean ``make signoff`` of ``19e2f91`` (RTL: a terminating beat counts every drain before the previous segment's), one commit from an empty build folder: SIGNOFF FAIL on one goal (port register skew 29.1 ps, goal 25 ps); 26 checks pass; own check-floorplan failed on its stale listed miss (utilization 53.12% passes), passes with the listing removed (``c18b573``); release 1.3
+     - +13.4 (sign-off; routed base +17.2)
+     - 0
+     - +4.6 at FF
+     - 0
+     - router 0; sign-off routing 0; deck 0 (87 of 435 windows)
+     - 112,833
+     - 14,594 (sign-off figure)
+     - :doc:`r20_release`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the
