@@ -196,11 +196,14 @@ cycles, 43 of 72 ``chain_random`` segments counted, all at 57.
 After the verdict
 -----------------
 
+``make handoff-links handoff-sdc handoff-models handoff-netlist
+HANDOFF_RUN=R20`` (2 threads, niced, started when the final database was
+written) and then ``make handoff-check`` ran in R20's clone: **HANDOFF
+CHECK PASS**, 54 of 54 rows (``runs/excerpts/r20_handoff_check.rpt``).
+
 ``signoff --release`` from the project's checkout on R20's database, with
-R20's record as runs/signoff.csv, and ``make handoff-links handoff-sdc
-handoff-models handoff-netlist HANDOFF_RUN=R20`` in R20's clone (2 threads,
-niced, started when the final database was written) had not ended when
-this record was committed.
+R20's record as runs/signoff.csv, had not ended when this record was
+committed.
 
 Open after R20
 --------------

@@ -78,7 +78,9 @@ wrote [runs/signoff.csv](runs/signoff.csv). `signoff --release` on R20's databas
 checks, seven passed in R20. `check-floorplan` failed there on its list
 of misses alone: utilization at floorplan is 53.12%, which passes, so the
 listing of the row as a miss was stale. The listing is removed
-(`c18b573`), and the check then passes on R20's database. The hand-off views of R20 were still being written in its clone.
+(`c18b573`), and the check then passes on R20's database. `make handoff-links handoff-sdc handoff-models handoff-netlist
+HANDOFF_RUN=R20` and `make handoff-check` in R20's clone: HANDOFF CHECK
+PASS, 54 of 54 rows ([excerpt](runs/excerpts/r20_handoff_check.rpt)).
 
 Its [lane report](runs/lane_report.rst) and [per-segment latency
 list](runs/latency_segments.rst) are generated from R20's final database
