@@ -120,7 +120,7 @@ The outline is fixed at RTL freeze: die 288.144 x 147.96 um, core
 | logic sign-off | netlist equal to synthesis and RTL | size, structure, crossings, equiv, gatesim, rtl pass | R20 |
 
 
-Open on release 1.3, none of them a failing sign-off check:
+Open on release 1.3 (the third item is the failing goal):
 
 - `chain` is outside the sign-off's bench and gate-level checks, which
   take at most twelve runs, all taken. It runs in the coverage and mutant
