@@ -201,9 +201,12 @@ HANDOFF_RUN=R20`` (2 threads, niced, started when the final database was
 written) and then ``make handoff-check`` ran in R20's clone: **HANDOFF
 CHECK PASS**, 54 of 54 rows (``runs/excerpts/r20_handoff_check.rpt``).
 
-``signoff --release`` from the project's checkout on R20's database, with
-R20's record as runs/signoff.csv, had not ended when this record was
-committed.
+``signoff run signoff/royan_crf.toml -D flow=<R20's build>/flow -D
+variant=eco --release`` from the project's checkout beside the locked
+files, with R20's record as runs/signoff.csv, ran to its verdict in 40
+minutes: **SIGNOFF FAIL**, 28 checks pass, lock 3 of 3 and record 19 of 19
+among them, and the goals check fails on ``port_skew_ns`` (0.029138, at
+most 0.025) as in R20 (``runs/excerpts/r20_release.txt``).
 
 Open after R20
 --------------

@@ -74,7 +74,11 @@ after the mean (`make report-clock-tree`: late arrival 221.1 / 230.9 /
 and then found no buffer left to trim on the path of `u_reset/port_rst`.
 The trim reads the slow corner only, a weakness listed since release 1.1.
 Its `--record`
-wrote [runs/signoff.csv](runs/signoff.csv). `signoff --release` on R20's database, run from the project's checkout with R20's record, had not ended when this was committed. Of the eight own
+wrote [runs/signoff.csv](runs/signoff.csv). `signoff run signoff/royan_crf.toml -D flow=<R20's build>/flow -D
+variant=eco --release` on R20's database, from the project's checkout
+beside the locked files with R20's record, ends in SIGNOFF FAIL on the
+same goal alone: 28 checks pass, the lock check (3 of 3) and the record
+check (19 of 19) among them ([status lines](runs/excerpts/r20_release.txt)). Of the eight own
 checks, seven passed in R20. `check-floorplan` failed there on its list
 of misses alone: utilization at floorplan is 53.12%, which passes, so the
 listing of the row as a miss was stale. The listing is removed
