@@ -14,13 +14,14 @@ set block [ord::get_db_block]
 # The RAM clock branch of the tree step names its cells ram_clk and a word
 # (ram_clkbuf_0, ram_clktrunk_0, ram_clkchain_0_1), and the balance of the
 # clock gates' branches its buffers clkdelay_, the split of large leaves
-# clksplit_, the split of buffers with many leaves clkbranch_ and the
-# balance of groups of leaves clkgroup_, and the clock input buffer
-# beside the clk pin is clkport_0.
-set ::tool_prefixes {clkbuf_leaf_ clkbuf_regs clkbuf_ clkport_ clkdelay_ clksplit_ clkbranch_ clkgroup_ clkload delaybuf_ ram_clk[a-z]*
+# clksplit_, the split of buffers with many leaves clkbranch_, the
+# balance of groups of leaves clkgroup_ and the leaf buffers of stray
+# registers clkstray_, and the clock input buffer beside the clk pin is
+# clkport_0.
+set ::tool_prefixes {clkbuf_leaf_ clkbuf_regs clkbuf_ clkport_ clkdelay_ clksplit_ clkbranch_ clkgroup_ clkstray_ clkload delaybuf_ ram_clk[a-z]*
   hold wire split rebuffer max_cap max_length place clone input output
   scan_in_buffer scan_out_buffer eco TAP_TAPCELL_ROW PHY_EDGE_ROW FILLER DECAP}
-set tree_step_prefixes {clkbuf_leaf clkbuf_regs clkbuf clkport clkdelay clksplit clkbranch clkgroup clkload delaybuf ram_clk*}
+set tree_step_prefixes {clkbuf_leaf clkbuf_regs clkbuf clkport clkdelay clksplit clkbranch clkgroup clkstray clkload delaybuf ram_clk*}
 
 proc name_prefix {name} {
   regsub -all {\\/} $name {@} flat

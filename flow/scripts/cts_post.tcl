@@ -22,7 +22,16 @@ proc driver_of {net} {
 # STRAY SINKS
 # The tree builder hangs a few registers on nets that also drive tree
 # buffers, where they see one level less than their neighbours. Each moves
-# to the nearest net below the same clock gate that drives registers only.
+# to the nearest net below the same clock gate that drives registers only,
+# if the centre of that net's registers lies within stray_radius (20 um)
+# of it. A register farther from every such net gets a leaf buffer of its own
+# (clkstray_N, the master of that nearest leaf), beside it and driven from
+# the net that it hung on, which gives it its neighbours' levels. In run
+# R20, u_reset/port_rst, placed beside the rst_n pin, moved to a leaf
+# 94.3 um away: its clock came 29.1 ps after the mean register arrival at
+# FF in the sign-off, against the port register skew goal of 25 ps, and
+# 15.6 ps after the next register.
+set stray_radius [ord::microns_to_dbu 20.0]
 proc clock_domain {net} {
   while {$net ne "NULL"} {
     set driver [driver_of $net]
@@ -122,13 +131,34 @@ foreach entry $stray {
       set best_distance $distance
     }
   }
-  set old [[$iterm getNet] getName]
+  set old_net [$iterm getNet]
+  set old [$old_net getName]
+  if {$best_distance <= $stray_radius} {
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "Register %s moved from %s to leaf net %s, %.1f um away" \
+      [[$iterm getInst] getName] $old [$best getName] [ord::dbu_to_microns $best_distance]]
+    continue
+  }
+  set name "clkstray_$stray_buffers"
+  set buffer [odb::dbInst_create $block [[[driver_of $best] getInst] getMaster] $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect $old_net
+  [$buffer findITerm Y] connect $out
   $iterm disconnect
-  $iterm connect $best
-  puts [format "Register %s moved from %s to leaf net %s, %.1f um away" \
-    [[$iterm getInst] getName] $old [$best getName] [ord::dbu_to_microns $best_distance]]
+  $iterm connect $out
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr stray_buffers
+  puts [format "Register %s on %s: nearest leaf net %s %.1f um away, leaf buffer %s (%s) beside it" \
+    [[$iterm getInst] getName] $old [$best getName] [ord::dbu_to_microns $best_distance] \
+    $name [[$buffer getMaster] getName]]
 }
-puts "Moved [llength $stray] registers off nets that drive tree buffers"
+puts "Moved [llength $stray] registers off nets that drive tree buffers, $stray_buffers of them to leaf buffers of their own"
+if {$stray_buffers} {
+  global_connect
+}
 
 # BALANCE AND RAM CLOCKS
 # The RAM clocks are set last, against the registers' final arrivals.

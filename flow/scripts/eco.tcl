@@ -119,7 +119,10 @@ proc path_insts {path_end} {
 # one buffer at a time: the buffer nearest the root whose registers all
 # arrive at or after the mean changes to its SLVT twin, which keeps every
 # wire, until no register is more than ECO_SKEW_TARGET ps after the mean
-# (late arrival at the slow corner, the worst that this session reads).
+# at either corner that this session reads (late arrivals, slow and fast,
+# each against its own corner's mean). In run R20 the trim read the slow
+# corner only: the latest register stood 22.5 ps after the mean there and
+# 29.1 ps after it at FF in the sign-off, where the goal is 25 ps.
 # Setup and hold of the steps below see the trimmed tree.
 proc trim_sinks_below {inst} {
   set found {}
@@ -144,10 +147,29 @@ proc trim_sinks_below {inst} {
   return $found
 }
 
-proc trim_arrival {iterm} {
+# Late arrival of the rising edge at a register's clock pin at each
+# corner, in ps. The timer keeps one path a corner at the pin; its tag
+# names the corner.
+proc trim_arrivals {iterm} {
   set pin [get_pins [[$iterm getInst] getName]/CLK]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  return [expr {[$path arrival] * 1e12}]
+  set vertex [lindex [$pin vertices] 0]
+  set result [dict create]
+  set iter [$vertex path_iterator rise max]
+  while {[$iter has_next]} {
+    set path [$iter next]
+    set corner [lindex [$path tag] 1]
+    set arrival [expr {[$path arrival] * 1e12}]
+    if {![dict exists $result $corner] || $arrival > [dict get $result $corner]} {
+      dict set result $corner $arrival
+    }
+  }
+  $iter finish
+  foreach corner {slow fast} {
+    if {![dict exists $result $corner]} {
+      error "ECO clock trim: no $corner arrival at [get_full_name $pin]"
+    }
+  }
+  return $result
 }
 
 # The clock path of a register, from its leaf buffer up to the port
@@ -180,21 +202,32 @@ for {set round 1} {$round <= 40} {incr round} {
   # The slack report brings the timing up to date after the last swap.
   report_worst_slack -max -digits 1
   set arrivals [dict create]
-  set sum 0.0
+  set sums [dict create slow 0.0 fast 0.0]
   foreach iterm $trim_sinks {
-    set arrival [trim_arrival $iterm]
-    dict set arrivals $iterm $arrival
-    set sum [expr {$sum + $arrival}]
+    set both [trim_arrivals $iterm]
+    dict set arrivals $iterm $both
+    foreach corner {slow fast} {
+      dict set sums $corner [expr {[dict get $sums $corner] + [dict get $both $corner]}]
+    }
   }
-  set mean [expr {$sum / [llength $trim_sinks]}]
+  set means [dict create]
+  foreach corner {slow fast} {
+    dict set means $corner [expr {[dict get $sums $corner] / [llength $trim_sinks]}]
+  }
   set latest ""
-  set late_max -1e30
-  dict for {iterm arrival} $arrivals {
-    if {$arrival > $late_max} { set late_max $arrival; set latest $iterm }
+  set late_corner ""
+  set late_by -1e30
+  dict for {iterm both} $arrivals {
+    foreach corner {slow fast} {
+      set by [expr {[dict get $both $corner] - [dict get $means $corner]}]
+      if {$by > $late_by} { set late_by $by; set latest $iterm; set late_corner $corner }
+    }
   }
-  puts [format "ECO clock trim round %d: register mean %.1f ps, latest %.1f ps (+%.1f) at %s" \
-    $round $mean $late_max [expr {$late_max - $mean}] [[$latest getInst] getName]]
-  if {$late_max - $mean <= $skew_target} break
+  set mean [dict get $means $late_corner]
+  puts [format "ECO clock trim round %d: register mean %.1f ps slow, %.1f ps fast; latest %.1f ps (+%.1f) at %s, %s" \
+    $round [dict get $means slow] [dict get $means fast] [dict get $arrivals $latest $late_corner] $late_by \
+    [[$latest getInst] getName] $late_corner]
+  if {$late_by <= $skew_target} break
   # The buffer nearest the root whose registers all arrive at or after the mean
   set choice ""
   foreach cell [trim_path $latest] {
@@ -203,7 +236,7 @@ for {set round 1} {$round <= 40} {incr round} {
     if {![dict exists $below $cell]} { dict set below $cell [trim_sinks_below $cell] }
     set early 1e30
     foreach iterm [dict get $below $cell] {
-      set early [expr {min($early, [dict get $arrivals $iterm])}]
+      set early [expr {min($early, [dict get $arrivals $iterm $late_corner])}]
     }
     if {$early >= $mean} { set choice $cell }
   }
