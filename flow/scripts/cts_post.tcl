@@ -32,6 +32,7 @@ proc driver_of {net} {
 # FF in the sign-off, against the port register skew goal of 25 ps, and
 # 15.6 ps after the next register.
 set stray_radius [ord::microns_to_dbu 20.0]
+set stray_buffers 0
 proc clock_domain {net} {
   while {$net ne "NULL"} {
     set driver [driver_of $net]
