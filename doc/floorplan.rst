@@ -188,7 +188,13 @@ builder does not give them a macro tree of their own.
 After the tree (``flow/scripts/cts_post.tcl``), in this order:
 
 - Each register on a net that also drives tree buffers moves to the nearest
-  leaf net below the same clock gate.
+  leaf net below the same clock gate, if the centre of that leaf's
+  registers lies within 20 um. A register farther from every leaf gets a
+  copy of the nearest leaf's buffer beside it (``clkstray_N``), driven from
+  the net that it hung on. In run R20 ``u_reset/port_rst``, placed beside
+  the ``rst_n`` pin, moved to a leaf 94.3 um away, and the sign-off's port
+  register skew was 29.1 ps at FF against the goal of 25 ps, 15.6 ps more
+  than that of any other register.
 - The steps below judge clock arrivals on the placement estimate with M7's
   resistance and capacitance for clock wires (the tree builder itself keeps
   M5's). On run R12's routed database at SS, branch means estimated so came
@@ -567,8 +573,8 @@ extracted wires, in a flow variant of its own (``make flow-eco``, script
   extracted inside the ECO session and lost all 204,738 of them, which the
   sign-off then found as routing, DRC and GDS faults.
 - Clock trim, before any other change: while a register's late clock
-  arrival at the slow corner is more than ``ECO_SKEW_TARGET`` (20 ps) after
-  the mean of all registers, the buffer on that register's clock path
+  arrival at the slow or the fast corner is more than ``ECO_SKEW_TARGET``
+  (20 ps) after the mean of all registers at that corner, the buffer on that register's clock path
   nearest the root whose registers all arrive at or after the mean changes
   to its SLVT twin (same outline and pin shapes, so no wire changes). The
   tree step balances its branches on estimated wires, and routed, lane 1's
@@ -580,7 +586,9 @@ extracted wires, in a flow variant of its own (``make flow-eco``, script
   latest register from 25.8 to 19.7 ps after the mean in the stage's
   session; setup and hold in that session did not move (+11.8 and +3.7 ps
   after the stage). The trimmed buffers count among the stage's SLVT
-  swaps.
+  swaps. Up to run R20 the trim read the slow corner only, where the
+  latest register then stood 22.5 ps after the mean, while the sign-off
+  found 29.1 ps at FF.
 - Every cell on a path that misses setup at the slow corner by less than
   10 ps margin changes to the SLVT twin of its master, which has the same
   outline and pin shapes, pass by pass until no such path is left.

@@ -185,3 +185,11 @@ handoff-check-selftest:
 	  echo "handoff-check passed the slow corner's slacks as the fast corner's"; exit 1; \
 	fi
 	grep -x 'FAIL  func port slacks, hand-off SDC (ps) *FF .*' $(HANDOFF_SELFTEST)/sdc.log
+
+# INTEGRATION NOTES FIGURES
+# Every figure of doc/integration.rst, in the document's order, from the
+# hand-off views, the sign-off run and the own checks of one build folder.
+# The script stops, naming the file, where a source or a line is missing.
+.PHONY: integration-figures
+integration-figures:
+	$(PYTHON) scripts/integration_figures.py --build $(CURDIR)/build > $(HANDOFF)/integration_figures.txt
