@@ -330,7 +330,7 @@ failed, the fix, and the run that shows the fix at work.
        BENCH PASS at four and five lanes on 40 seeds each. The chain sums
        alone, without the bank term, failed the random part at five lanes
        (61 to 63 cycles on 6 of 25 seeds).
-     - ``make bench-chain``, ``make bench-lanes5``, R20
+     - ``make bench-chain``, ``make bench-lanes5``, R20, R21
 
 Budgets
 -------

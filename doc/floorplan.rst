@@ -380,7 +380,7 @@ ports take the budget of ``rst_n`` in mode func and half the shift period in
 mode shift.
 
 The parse-lane loop is a single-cycle path with no exception. Its routed
-slack at SS is 146.4 to 215.1 ps over the four lanes (release run R20,
+slack at SS is 141.2 to 216.8 ps over the four lanes (release run R21,
 ``make report-lane-loops``, written out as the lane report,
 ``runs/lane_report.rst``, with each lane's cell count and wire delay).
 

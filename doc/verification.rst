@@ -191,11 +191,11 @@ cycles per area (4032 cycles for 128 areas in segments 2 to 5).
 ``scripts/latency_segments.py`` turns a workload log into the table in
 ``runs/latency_segments.rst``, and stops on a log without ``BENCH PASS``, an
 unknown line or a missing segment. The committed table was written from the
-workload log of the full sign-off of the release run R20 (``make signoff``
-on a clean checkout of commit ``19e2f91``), copied to
-``build/signoff-r20/bench/``::
+workload log of the full sign-off of the release run R21 (``make signoff``
+on a checkout of commit ``8be6630``), copied to
+``build/signoff-r21/bench/``::
 
-   python3 scripts/latency_segments.py --run R20 build/signoff-r20/bench/run.test=workload.log runs/latency_segments.rst
+   python3 scripts/latency_segments.py --run R21 build/signoff-r21/bench/run.test=workload.log runs/latency_segments.rst
 
 The function checks alone (``make function``) write the same log under
 ``build/signoff/function``.

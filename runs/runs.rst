@@ -329,6 +329,16 @@ at the FF corner. Area is standard-cell area without the RAMs.
      - 112,833
      - 14,594 (sign-off figure)
      - :doc:`r20_release`
+   * - R21
+     - ``make signoff`` of ``8be6630`` (tree step: a stray register far from every leaf gets its own leaf buffer; ECO clock trim at both corners), from a copy of R20's build folder, whose synthesis, floorplan and placement the stage digests kept: SIGNOFF PASS, 27 checks, nine goals (port register skew 15.7 ps); release 1.3
+     - +11.9 (sign-off; routed base +8.2)
+     - 0
+     - +3.5 at FF
+     - 0
+     - router 0; sign-off routing 0; deck 0 (87 of 435 windows)
+     - 112,837
+     - 14,595 (sign-off figure)
+     - :doc:`r21_release`
 
 Cells at the two lane counts (S3 and S3-5) are 2.4 and 2.5 times the
 planned 50,000. Four lanes come nearest and are kept. Nearly all of the

@@ -112,7 +112,8 @@ def read_report(path):
         path_ends = found[lane]
         if path_ends.get("start") != row["start"] or path_ends.get("end") != row["end"]:
             fail(f"{path}: lane {lane} path runs {path_ends.get('start')} -> {path_ends.get('end')}, table {row['start']} -> {row['end']}")
-        if "slack" not in path_ends or abs(float(path_ends["slack"]) - row["slack"]) > 0.05:
+        # The table rounds to 0.1 ps, so a difference of exactly 0.05 ps passes.
+        if "slack" not in path_ends or abs(float(path_ends["slack"]) - row["slack"]) > 0.05 + 1e-9:
             fail(f"{path}: lane {lane} path slack {path_ends.get('slack')}, table {row['slack']}")
         if len({cell[0] for cell in row["path"]}) != row["cells"]:
             fail(f"{path}: lane {lane} lists {len(row['path'])} cells, table {row['cells']}")
