@@ -166,3 +166,33 @@ the synthesized and on the final netlist: BENCH PASS from every start,
 case ``chain`` with C's terminating beat 105 cycles after B's, 43 of 72
 ``chain_random`` segments found the output ready, and all 45 counted
 segments at 57 cycles.
+
+After the verdict
+-----------------
+
+``make handoff-links handoff-sdc handoff-models handoff-netlist
+HANDOFF_RUN=R21 HANDOFF_THREADS=4`` (niced, started when the final
+database was written, 51 minutes) and then ``make handoff-check`` ran in
+R21's clone: **HANDOFF CHECK PASS**, 54 of 54 rows
+(``runs/excerpts/r21_handoff_check.rpt``). ``make handoff-check-selftest``
+failed each of its three broken views (fast model by 99.8 ps, abstract on
+7 layers, slow slacks held to the fast sign-off by 214.52 ps). ``make
+integration-figures`` in R21's clone printed the figures that the
+integration notes now give.
+
+``signoff run signoff/royan_crf.toml -D flow=<R21's build>/flow -D
+variant=eco --release`` from the project's checkout beside the locked
+files, with R21's record as runs/signoff.csv, ran to its verdict in 39
+minutes: **SIGNOFF PASS**, 29 checks pass, lock 3 of 3 and record 19 of 19
+among them (``runs/excerpts/r21_release.txt``).
+
+Open after R21
+--------------
+
+- R21 reused R20's synthesis, floorplan and placement by their digests;
+  no run has rebuilt ``8be6630`` from an empty build folder.
+- Setup +11.9 ps at SS against the goal of +10 ps, and hold +3.5 ps at
+  FF; the routed base before the ECO stage had +8.2 ps (R20 +17.2). Not
+  traced.
+- Detailed route took 2 h 13 min from 31,682 violations after its first
+  pass; not traced.
