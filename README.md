@@ -61,17 +61,15 @@ sign-off's bench and gate-level checks do not run it.
 In the flow, release 1.3 gives a register that the tree builder leaves on
 a net of tree buffers, far from every leaf, a leaf buffer of its own
 (floorplan notes, "Clocks"), and the ECO stage's clock trim reads both
-corners. The first release run of release 1.3's RTL (R20, commit
-`19e2f91`) missed the port register skew goal on one such register,
-`u_reset/port_rst` (29.1 ps against 25 ps at FF); R21 reads 15.7 ps.
+corners.
 
 Run R21 ([run record R21](runs/r21_release.rst)) is `make signoff
 THREADS=8 SIGNOFF_ARGS=--record` in a clone of `8be6630` whose build
 folder started as a copy of R20's. The stage digests kept synthesis,
 floorplan and placement, which read no file that changed, and the tree
 step and every stage after it ran anew (4 h 32 min to the verdict; detailed
-route 2 h 13 min at a 35.7 GB peak). A clean rebuild of `8be6630` from an
-empty build folder gives the same stages; R20's took 5 h 43 min. R21 ends
+route 2 h 13 min at a 35.7 GB peak). No run has rebuilt `8be6630` from an
+empty build folder; such a run of `19e2f91` (R20) took 5 h 43 min. R21 ends
 in **SIGNOFF PASS for `royan_crf`: 27 checks pass** in modes func and
 shift at SS, TT and FF, with the locked limits and all nine goals of 1.1
 ([summary](runs/excerpts/r21_summary.txt)). Its `--record` wrote
