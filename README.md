@@ -180,9 +180,8 @@ its self-test, takes the flow through global placement, and checks the
 placed floorplan, the constraints and the IR feed points.
 
 CI (`.ci/run`, which calls `make ci THREADS=8`) passed on a clean clone of
-`4408903` with an empty HOME and a bare environment in 23 min 18 s, niced
-beside R21's detailed route; on the machine to itself it took about 10
-minutes at release 1.0.
+`04c31ed` with an empty HOME and a bare environment in 23 min 4 s, with
+the machine to itself.
 
 Other targets:
 
